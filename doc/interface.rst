@@ -68,10 +68,13 @@ Reset            Minimum low time
 ``reg_rst_n``    4 cycles of ``reg_clk`` and 8 cycles of ``core_clk``
 ===============  =====================================================
 
-**Core reset.** While ``core_rst_n`` is low, and until the core logic leaves
-reset, ``hit_ready``, ``l2_req_valid`` and ``ret_valid`` are low and
-``l2_fill_valid`` is ignored. Every hit, miss, fill and result in flight is
-discarded, and the texture cache is emptied. The registers of Section 8 return
+**Core reset.** The reset reaches the core logic through a synchronizer and
+two distribution stages. From the sixth rising edge of ``core_clk`` after
+``core_rst_n`` falls, and until the core logic leaves reset, ``hit_ready``,
+``l2_req_valid`` and ``ret_valid`` are low and ``l2_fill_valid`` is ignored.
+Transfers completed before that edge are ordinary transfers. Every hit, miss,
+fill and result in flight is then discarded, and an accepted hit whose result
+has not been returned gives no result, and the texture cache is emptied. The registers of Section 8 return
 to their reset values, and the descriptor load flags are cleared. The
 descriptor RAM keeps its contents. The register port keeps its own state: a
 register access in progress completes after the core leaves reset and is
@@ -91,6 +94,9 @@ Let edge 1 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
 high. The core logic leaves reset after edge 4. ``hit_ready`` is high after
 edge 5, and a hit presented with ``hit_valid`` high from edge 5 on is accepted
 at edge 6. ``l2_fill_valid`` is taken from edge 5 on.
+
+A release that violates the setup time of the synchronizer may move these
+edges by one.
 
 Let edge 1 be the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is
 high. A request with ``cfg_req`` high at edge 3 or later is taken. It is

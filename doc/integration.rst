@@ -1,0 +1,194 @@
+.. ===========================================================================
+.. integration.rst  Rules for placing the unit in the chip
+.. ===========================================================================
+
+=============================
+Lilypad-TFU Integration Notes
+=============================
+
+1 Design
+========
+
+Lilypad-TFU is a hard macro of 252 x 264 um on ASAP7 that computes the level
+of detail of ray hits, filters their texels through a texture cache and
+returns one RGBA result per hit. It connects to the traversal unit at its west
+and east edges, to the L2 at the east edge, to the shader at the north edge
+and to the register bus, clocks, resets and scan at the south edge. A BVH node
+bus of the traversal unit passes through it from east to west. The GPU carries
+40 units.
+
+The port list, formats and register map are those of the Lilypad-TFU
+Interface Specification. The internal design is given in the Lilypad-TFU
+Implementation Plan. These notes give the rules that the chip must keep around
+the unit.
+
+2 Clocks
+========
+
+The unit has two clock inputs. ``core_clk`` runs at 1.067 GHz (0.937 ns),
+one eighth of the 8,533 MT/s LPDDR5X transfer rate, and clocks every port but
+the register port. ``reg_clk`` runs at 200 MHz (5.0 ns) and is asynchronous
+to ``core_clk``. The unit synchronizes all signals between them, so the chip
+needs no phase relation. In shift mode both clocks run at 10.0 ns.
+
+Both clock pins are at the south edge. The clock trees inside the unit start
+at these pins, and their insertion delay is given in the Liberty views. The
+port budgets of the Lilypad-TFU Implementation Plan, Section 8.5 are measured
+from the clock at the pins.
+
+3 Traffic rules
+===============
+
+3.1 Ray tags
+------------
+
+The ray tag (hit record bits 31:0) is the only way to match a result with its
+hit, because results of different hits return in any order. The sender must
+keep each tag unique among the hits that have been accepted and whose results
+have not yet returned (Lilypad-TFU Interface Specification, Section 4.1). A
+ray that samples several textures needs one tag per lookup, for example a ray
+number in the upper bits and a lookup number in the lower bits. Two
+outstanding hits with one tag give two results that cannot be told apart.
+
+3.2 BVH pass-through
+--------------------
+
+``bvh_out_valid`` and ``bvh_out_data`` follow ``bvh_in_valid`` and
+``bvh_in_data`` by two cycles of ``core_clk``, always. The path has no
+back pressure, no reset and no dependence on the rest of the unit, so nodes
+keep moving through either reset and through register accesses. The traversal
+unit must budget the two cycles in its own node pipeline. Because the valid
+flops have no reset, ``bvh_in_valid`` must be driven to a known level from
+power-up, and ``bvh_out_valid`` is defined from the third edge after that.
+The 576 bits (512 data, 64 ECC) are carried unchanged and are not checked.
+
+4 Ports, edges and layers
+=========================
+
+The unit is a rectangle with its pins on all four edges. The pins are listed by
+edge in the following table. Every port is registered inside the unit.
+
+======  ==========================================================  ====  =====
+Edge    Ports                                                       Pins  Layer
+======  ==========================================================  ====  =====
+West    ``hit_valid``, ``hit_ready``, ``hit_data``                  194   M6
+West    ``bvh_out_valid``, ``bvh_out_data``                         577   M6
+East    ``l2_req_valid``, ``l2_req_ready``, ``l2_req_addr``,        56    M6
+        ``l2_req_id``
+East    ``l2_fill_valid``, ``l2_fill_id``, ``l2_fill_data``         519   M6
+East    ``bvh_in_valid``, ``bvh_in_data``                           577   M6
+North   ``ret_valid``, ``ret_ready``, ``ret_data``                  98    M7
+South   ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,    77    M7
+        ``cfg_ack``, ``cfg_rdata``
+South   ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``,   23    M7
+        ``scan_en``, ``scan_in``, ``scan_out``
+======  ==========================================================  ====  =====
+
+Signals route on M1 to M7 and the power grid takes M8 and M9, so the chip has
+no routing layer over the unit. The west and east pins are spread at two M6
+tracks a pin or more. The east edge, with 1,152 pins, needs 147 um of its
+264 um at that pitch.
+
+5 Resets
+========
+
+5.1 Lengths and sequencing
+--------------------------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and
+released at any time relative to either clock. The unit synchronizes each one
+and applies it synchronously, so both clocks must run while a reset is low.
+Each pulse must meet its minimum length in the Lilypad-TFU Interface
+Specification, Section 2.2, counted in cycles of running clocks. At power-up,
+both resets are held low until the clocks are stable and then for at least
+that length.
+
+The two resets are independent. Either may be applied alone, and they need no
+order when applied together. A core reset alone leaves the register port
+working, and a register reset alone leaves the core running. The edges at
+which the unit first accepts a transfer after each reset are those of the
+Interface Specification, Section 2.3.
+
+5.2 L2 reset rule
+-----------------
+
+Both sides of the L2 interface belong to the core reset, so the L2 must see
+the unit's ``core_rst_n``. While ``core_rst_n`` is low, the L2 holds
+``l2_req_ready`` low, sends no fill and discards every request of this unit
+that it has accepted and not answered. The unit ignores fills until its core
+logic leaves reset, and it drops and counts (``FILL_DROP_COUNT``) a fill for a
+slot that is not outstanding. Without this rule a late fill could land in a
+staging slot that the reset freed and a new request reused, and return the
+wrong line.
+
+5.3 Register set-up after a core reset
+--------------------------------------
+
+A core reset returns all registers to their defaults and clears the descriptor
+load flags. The descriptor RAM keeps its contents, so descriptors written
+before the reset stay valid. Software must repeat its set-up after every core
+reset, as follows:
+
+1. Write ``CONTROL`` and ``LOD_BIAS`` again if they differ from their
+   defaults.
+2. For each descriptor to be written, write ``DESC_INDEX`` and all four
+   ``DESC_DATA`` words before the write command. A command whose index or
+   data were not loaded since the last core reset is refused.
+3. Read ``STATUS`` after each descriptor write command and check that
+   ``DESC_ERROR`` is clear.
+
+A register access that is in progress when a core reset arrives completes
+after the core leaves reset and is acknowledged once, but its write may be
+lost. The set-up above covers that case.
+
+6 Scan
+======
+
+The unit has nine scan chains (``scan_in[8:0]``, ``scan_out[8:0]``). Chains 0
+to 7 are on ``core_clk`` and pass through the four slices. Chain 8 holds the
+``reg_clk`` flops. ``scan_en`` selects shift and also drives the test enable of
+every clock gate, so that gated flops shift. Timing is signed off in the
+functional mode and in shift mode at 10.0 ns on both clocks. The chain lengths
+are given in the scan report of the hand-off.
+
+7 Power
+=======
+
+The unit has one supply domain, VDD and VSS, and no power switch. Its grid is
+on M8 and M9 across the whole outline, and the chip connects to the M9 straps.
+The static drop inside the unit is held to 3% of the supply per rail, of which
+1.0% is inside each slice and 2.0% at the top. The macro powers used for that
+analysis are listed in the following table, and the chip analysis should use
+the same figures.
+
+=======================  =====  ===========  =========
+Macro                    Count  Per macro    Total
+=======================  =====  ===========  =========
+``fakeram7_256x32``      32     1.0 mW       32.0 mW
+``fakeregfile_32x46``    8      0.4 mW       3.2 mW
+``fakeregfile_64x64``    8      0.8 mW       6.4 mW
+``fakeram_256x128``      1      2.5 mW       2.5 mW
+``fakeram7_64x256``      2      3.0 mW       6.0 mW
+Total                    51                  50.1 mW
+=======================  =====  ===========  =========
+
+8 Hand-off views
+================
+
+Two revisions are delivered. A0 is built from the base database, and B0 is the
+same design after its ECO for tighter hold and transition limits. The
+following table lists the views of each revision, which the Makefile builds
+from a clean checkout.
+
+=================  ===================================================
+View               Content
+=================  ===================================================
+GDS                merged layout of the top and the four slices
+LEF                abstract with pins, obstructions and the M9 straps
+Liberty            timing model at the slow and fast corners
+Netlist            routed Verilog netlist of the top and the slice
+SPEF               parasitics of each level at each corner
+SDC                constraints of the ``func`` and ``shift`` modes
+Sign-off table     worst hold slack, worst transition and setup WNS of
+                   each level, before and after the ECO
+=================  ===================================================

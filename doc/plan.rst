@@ -1,0 +1,836 @@
+.. ===========================================================================
+.. plan.rst  Implementation plan of the texture unit
+.. ===========================================================================
+
+================================
+Lilypad-TFU Implementation Plan
+================================
+
+1 Design
+========
+
+Lilypad-TFU is the texture level-of-detail and filter unit of a ray-tracing
+GPU that carries 40 of them, one per pair of shader arrays. It takes ray hits
+from the traversal unit, derives the level of detail from each hit's ray cone,
+reads the 2x2 texel footprint of one or two mip levels through a small texture
+cache and returns one bilinear or trilinear RGBA result per hit. Ray hits are
+incoherent and come without pixel quads, which is why the level of detail
+comes from the cone and not from screen derivatives.
+
+The design is one top level, ``tfu_top``, holding four copies of one hardened
+partition, ``tfu_slice``, and the logic they share. A hit enters at the west
+edge, its texture descriptor is read at the top and the hit is sent to a slice
+with a free credit. The slice computes the level of detail, forms the
+footprint addresses, looks the tiles up in its tags, queues the taps in order,
+reads four texels per tap from its banks and filters them. Misses leave
+through one L2 request port at the east edge, and fills return there, are
+staged at the top and are forwarded to the slice that asked. Results leave at
+the north edge. A 576-bit BVH node bus passes from east to west through two
+register stages of the top.
+
+The ports, formats, arithmetic and register map are given in the Lilypad-TFU
+Interface Specification. The main figures of the design are listed below.
+Figures marked *est.* are the plan's estimates and are replaced by the
+measured values of the first synthesis and placement.
+
+=============================  ======================================
+Item                           Value
+=============================  ======================================
+Kit and corner                 ASAP7, SS, 0.63 V, 100 C, 5% OCV
+Core clock                     1.067 GHz (0.937 ns)
+Levels                         ``tfu_top`` and four ``tfu_slice``
+Cells per slice                about 24,000 (est.)
+Cells of the top logic         about 13,000 (est.)
+Cells in the unit              about 109,000 (est.)
+Macros                         51 (12 per slice, 3 at the top)
+Die                            252 x 264 um
+Sustained rate                 one trilinear hit per cycle in cached tiles
+=============================  ======================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The unit has two clock domains. ``core_clk`` runs all ports except the
+register port, and ``reg_clk`` runs the register port logic only. The two
+clocks are asynchronous, and the only paths between them are the register
+handshake of Section 5.6 and the register reset of Section 2.3.
+
+The following table gives the clocks in each mode.
+
+============  ============  ============  ==========================================
+Clock         func          shift         Loads
+============  ============  ============  ==========================================
+core_clk      0.937 ns      10.0 ns       Both levels, all but the register port
+reg_clk       5.0 ns        10.0 ns       Register port side of the top
+============  ============  ============  ==========================================
+
+Skew within a domain is held under 100 ps and the clock transition under
+60 ps. Clock gates are instances of ``tfu_clock_gate`` and stand on the
+pass-through stages, the wide pipeline register groups, the slice fill buffer
+and the fill forwarding register. Their test enable is driven by ``scan_en``
+so that gated flops shift in scan mode.
+
+2.2 Core reset
+--------------
+
+``core_rst_n`` is synchronized once at the top and then distributed as a
+synchronous reset. All core logic leaves reset after the same edge, because
+the top and the slices reach it through the same number of register stages.
+The stages are listed in the following table.
+
+=====  ==================================  ======================================
+Stage  Register                            Drives
+=====  ==================================  ======================================
+1      ``tfu_sync`` first flop (top)       second flop
+2      ``tfu_sync`` second flop (top)      distribution flop
+3      distribution flop (top)             the four slice ``core_rst_n`` ports
+                                           and the top's local flop
+4      ``rst_q`` in each slice, and the    all slice logic, all top core logic
+       top's local flop
+=====  ==================================  ======================================
+
+The synchronizer flops carry no reset. With edge 1 the first edge at which
+``core_rst_n`` is sampled high, the core logic leaves reset after edge 4, as
+the Lilypad-TFU Interface Specification, Section 2.3 requires. Stage 3 drives
+four slice ports across the spine and stage 4 sits inside each slice, so that
+the long wire is a register-to-register path and the slice port is registered
+like the others.
+
+A core reset alone clears the core pipelines, the credit counters, the
+staging slots, the reorder queues, the tag valid and LRU bits and the
+registers of the core domain. The descriptor RAM keeps its contents. The
+register port keeps its state, and an access that needs the core waits until
+the core leaves reset. The pass-through has no reset.
+
+2.3 Register reset
+------------------
+
+``reg_rst_n`` is synchronized by one ``tfu_sync`` in ``reg_clk`` for the port
+side of the handshake and by a second ``tfu_sync`` in ``core_clk`` for the core
+side. A register reset alone abandons an access in progress on both sides of
+the crossing and leaves the core running.
+
+2.4 Minimum reset lengths
+-------------------------
+
+The minimum reset lengths of the Lilypad-TFU Interface Specification,
+Section 2.2 are derived here.
+
+An asynchronous low level can be missed at the first edge that samples it,
+when that flop resolves to the old value. It then takes two synchronizer
+stages, the distribution stage and the local stage before the core logic is in
+reset, and one more edge before the registered outputs (``hit_ready``,
+``l2_req_valid``, ``ret_valid``) are low. That is six edges from the fall of
+``core_rst_n``. The pulse must outlast this entry. Otherwise the L2, which holds
+``l2_req_ready`` low only while ``core_rst_n`` is low, could accept a request
+that the unit still offers from before the reset and then answer it into a
+slot that the reset has freed and reused (design review R5). Eight cycles
+leave two cycles of margin in which the outputs are low and the core logic is
+held in reset.
+
+The register reset reaches the port side through a two-stage synchronizer in
+``reg_clk``. A lost edge, the two stages and one reset edge make four cycles
+of ``reg_clk``. Its core side has the same six-edge entry as the core reset, so
+it needs eight cycles of ``core_clk``. At the functional clocks the four
+``reg_clk`` cycles (20 ns) already cover the eight ``core_clk`` cycles
+(7.5 ns). The second figure matters only when ``reg_clk`` runs faster than
+half the core clock frequency.
+
+2.5 Modes and scan
+------------------
+
+The unit has two modes. In ``func`` mode ``scan_en`` is 0. In ``shift`` mode
+``scan_en`` is held at 1 and both clocks run at 10.0 ns. All functional
+registers use synchronous reset because no ASAP7 scan flop has an
+asynchronous reset. Datapath registers have no reset.
+
+Each slice has eight chains on ``core_clk`` (``scan_in[7:0]``). The top has
+nine. Chains 0 to 7 run on ``core_clk`` and pass through the chain of the same
+number in each of the four slices. Chain 8 holds the ``reg_clk`` flops. No
+chain mixes clocks, and no chain ends on the first stage of a synchronizer.
+The chains are stitched by location after the first global placement, and
+``scan_out`` is tied low until then.
+
+3 Memories
+==========
+
+The design holds 51 macros of the ASAP7 fake memory set. All have
+typical-only timing views, a clock-to-output of 218 ps and 50 ps of setup and
+hold at their inputs. Each macro type has one wrapper in the RTL, and each
+macro output is registered before any logic. The macros are listed in the
+following table.
+
+=============  =====================  ====================  ============  ==========  =========  =====
+Use            Macro                  Wrapper               Size (um)     Ports       Placement  Count
+=============  =====================  ====================  ============  ==========  =========  =====
+Texel banks    ``fakeram7_256x32``    ``tfu_ram_256x32``    8.36 x 42.0   1RW         8 a slice  32
+Tags           ``fakeregfile_32x46``  ``tfu_rf_32x46``      6.08 x 16.8   1R1W, mask  2 a slice  8
+Reorder queue  ``fakeregfile_64x64``  ``tfu_rf_64x64``      8.36 x 28.0   1R1W, mask  2 a slice  8
+Descriptors    ``fakeram_256x128``    ``tfu_ram_256x128``   16.72 x 84.0  1RW         top        1
+Fill staging   ``fakeram7_64x256``    ``tfu_ram_64x256``    33.25 x 46.8  1RW         top        2
+=============  =====================  ====================  ============  ==========  =========  =====
+
+The tags use the 1R1W register file because the tag loop of Section 4.4
+reads the set of one lookup in the same cycle as it writes the tag of an
+earlier one. A single-port array would need two cycles per lookup. The
+reorder queue is 1R1W for the same reason, since the tail writes while the
+head reads.
+
+The project keeps a behavioral model of each macro (in ``macros/``),
+because the kit's models are missing or have other ports. The models keep two
+properties of the macros that the RTL must respect. A read of the word being
+written returns the old word. An output after a cycle without enable is
+unknown, so read data must be taken in the cycle after its read.
+
+4 Slice pipeline
+================
+
+4.1 Overview
+------------
+
+A slice accepts at most one hit per cycle. The hit passes an intake FIFO, the
+level-of-detail pipeline, the addressing stage, the tag stage, the reorder
+queue, the texel banks and the filter, and its result leaves through an output
+FIFO. All slice ports are registered inside the slice. The units of the
+slice and their modules are listed in the following table.
+
+=======================  ============================  ===================================
+Unit                     Module                        Content
+=======================  ============================  ===================================
+Slice top                ``tfu_slice``                 port registers, ``rst_q``
+Intake                   ``tfu_slice``                 4-entry FIFO, ``dist_credit``
+LOD and addressing       ``tfu_slice_front``           LOD pipeline, footprint, lookups
+Tags                     ``tfu_slice``                 2 tag arrays, valid and LRU flops,
+                                                       bypass, compare, allocation
+Miss path                ``tfu_slice``                 miss sender with 4 credits
+Reorder queue            ``tfu_slice``                 2 x ``tfu_rf_64x64``
+Texel cache              ``tfu_slice``                 8 banks, fill buffer, crossbar
+Filter                   ``tfu_filter``                lerps and level blend
+Output                   ``tfu_slice``                 output FIFO, ``tex`` sender
+=======================  ============================  ===================================
+
+Units inside a module may be split into submodules whose names start with
+``tfu_``. Between the front and the tag stage, and between the queue and the
+filter, the handshake is valid and ready.
+
+4.2 Level of detail
+-------------------
+
+The cone width at the hit is the cone width at the origin plus distance times
+spread. The level of detail is its log2, plus the triangle term, plus half the
+log2 of the level-0 texture area, minus the log2 of the hit cosine, plus the
+sum of the per-hit, descriptor and register biases. It is clamped to the mip
+range and split into a level and an 8-bit fraction. The arithmetic is given
+bit for bit in the Lilypad-TFU Interface Specification, Section 5. The log2 is
+a leading-one detector and a 64-entry table, and the unit is pipelined over
+about five stages. A fraction of 0 gives one bilinear tap, and any other
+fraction two taps (levels L and L+1).
+
+4.3 Addressing
+--------------
+
+For each tap the texel coordinates at the level are formed, wrap or clamp is
+applied and the footprint's tiles are found (Interface Specification,
+Section 6). The tile index at level L is
+t = ((y >> 2) << tw) | (x >> 2), which has 17 bits for a legal descriptor.
+Each distinct tile of the footprint is one lookup, issued in the order
+(x0, y0), (x1, y0), (x0, y1), (x1, y1) with repeats skipped. A footprint
+within one tile takes one cycle, and one that crosses tile edges up to four.
+The level-L tap of a two-tap hit is issued before the level-L+1 tap.
+
+A lookup carries the fields below. Bank k is numbered {x & 1, y & 1}, and the
+mip parity (level bit 0) selects four of the eight banks.
+
+==================  =====  ===================================================
+Field               Bits   Content
+==================  =====  ===================================================
+``lk_parity``       1      level bit 0
+``lk_set``          5      t[4:0]
+``lk_tag``          23     texture index [7:0], level [3:1], t[16:5]
+``lk_line``         48     line address (Interface Specification, Section 6.2)
+``lk_index``        2      number of the lookup within its tap
+``lk_last``         1      last lookup of the tap
+``lk_word``         8      word of each bank's texel within its line
+``lk_bank_lookup``  8      lookup whose line holds each bank's texel
+crossbar controls   4      x0 & 1, y0 & 1, x1 == x0, y1 == y0
+weights             24     fx, fy and the LOD fraction
+``lk_kind``         2      single tap, first tap (L) or second tap (L+1)
+``lk_ray``          32     ray tag
+==================  =====  ===================================================
+
+The 23-bit tag is enough because a legal texture has at most 2^21 texels at
+level 0, which is 2^17 tiles. Five tile bits form the set and twelve go into
+the tag. Levels 0 to 11 are split by parity, so three level bits remain.
+
+4.4 Tags
+--------
+
+Each mip parity has one tag array of 32 sets and two ways, 23 bits a way,
+with 64 valid flops and 32 LRU flops beside it. The tag stage takes one lookup
+per cycle in three steps, shown in the following table.
+
+=====  =====================================================================
+Cycle  Step
+=====  =====================================================================
+T0     The set address is applied to the array of the lookup's parity.
+T1     The array output is registered.
+T2     The registered tags, overridden by the bypass, are compared. The way
+       or the LRU victim is chosen, the LRU bit is updated, a miss writes the
+       new tag through the write mask and sets its valid bit, and the tap is
+       allocated in the reorder queue.
+=====  =====================================================================
+
+T2 is a one-cycle loop, so that lookups to one set in consecutive cycles see
+each valid and LRU update. A tag written in T2 of lookup n is in the array
+only after that cycle. Lookup n+1 read its set one cycle before the write, and
+lookup n+2 reads at the edge of the write and gets the old word. A two-entry
+bypass therefore holds the last two tag writes with their parity, set and way,
+and overrides the registered read data for a matching parity and set. Lookup
+n+3 reads the new tag from the array.
+
+A miss allocates at once. The new tag is written, the lookup becomes the fill
+owner of that way, and its line address enters the miss sender. Two ways are
+enough for one tap, because at most two of its tiles fall into one set
+(vertical neighbours when tw >= 5), and the LRU update after the first makes
+the second choose the other way.
+
+4.5 Reorder queue
+-----------------
+
+The queue has 64 entries of up to 128 bits in two ``tfu_rf_64x64`` side by
+side. It is strictly in order. One entry holds one tap, and the queue stalls
+the tag stage when it is full. The planned entry is listed in the following
+table.
+
+====================  =====  ===============================================
+Field                 Bits   Use
+====================  =====  ===============================================
+Bank addresses        32     {set, way, word} for each of the four banks
+Bank lookup numbers   8      which lookup of the tap each bank reads
+Fill-owner flags      4      one per lookup of the tap
+Parity                1      bank group
+Crossbar controls     4      x0 & 1, y0 & 1, same x, same y
+fx, fy                16     bilinear weights
+LOD fraction          8      level blend weight
+Tap kind              2      single, first or second tap
+Ray tag               32     returned with the result
+Total                 107    21 bits spare
+====================  =====  ===============================================
+
+4.6 Texel cache
+---------------
+
+The eight banks hold 128 lines of 64 bytes (8 KB). A bank is chosen by the
+mip parity and the x and y parity of the texel, so that any 2x2 footprint of
+one level reads four different banks in one cycle. A bank address is
+{set, way, word}, 8 bits. When a footprint collapses under clamp or a
+one-texel level (same x or same y), the unused bank still gets a valid
+address and the crossbar copies the texel.
+
+A line is written into the banks when the tap that owns it reaches the queue
+head. The head then waits four cycles while the fill buffer writes word w of
+each of the four banks of its parity in cycle w. Bank {xp, yp} receives texel
+(xp + 2 (w & 1), yp + 2 (w >> 1)) of the tile. All older taps have read the
+victim line by then, and any younger tap that hit the new tag reads after
+the write. Fills reach the slice in the order of its misses, so the one fill
+buffer always holds the line of the oldest owner still waiting. ``fill_credit``
+pulses after the last bank write.
+
+At the head, the four bank outputs are registered and then routed to
+texel00, texel10, texel01 and texel11 of the filter by the crossbar controls
+of the entry.
+
+4.7 Filter
+----------
+
+The filter expands each 8-bit channel to 16 bits, forms the two horizontal
+lerps and the vertical lerp of each channel, and blends the two taps of a
+trilinear hit by the LOD fraction (Interface Specification, Section 7). It
+keeps the level-L value of a two-tap hit until the level-L+1 tap arrives.
+Results leave in hit order through the output FIFO.
+
+The filter width is the parameter ``FILTER_CHANNELS``. At 4 a tap takes one
+cycle, and at 2 it takes two. The value is planned at 4, and 2 to 4 are
+accepted. It is set after the first synthesis to the value whose placed cell
+count is nearest 24,000 a slice. Note that at 2 the filter of each slice is
+busy every cycle at the full trilinear rate (Section 6.3), so any tile
+crossing or fill write then costs throughput.
+
+4.8 Clear token
+---------------
+
+A descriptor write must not leave lines of the old texture valid in any slice.
+The top sends a clear token on the distribution bus (``dist_clear``) behind
+every hit sent before it. The token passes the intake FIFO and the front in
+order and alone. When it reaches T2 of the tag stage it clears the valid bits,
+the LRU bits and the bypass of both parities, and ``dist_clear_done`` pulses
+once from a register. Taps already in the queue still read the lines they were
+given, because a later miss replaces a line only when its owner reaches the
+head, after all older taps.
+
+5 Top level
+===========
+
+5.1 Intake
+----------
+
+The hit register takes ``hit_data`` and feeds the read address of the
+descriptor RAM, which is read every cycle. The RAM output is registered, the
+bias sum (per-hit, descriptor and ``LOD_BIAS``, s6.4) is formed and the
+256-bit slice hit word is built (Interface Specification, Section 12.1).
+``hit_ready`` is registered, and a skid entry behind it keeps the rate at one
+hit per cycle. A register access to the descriptor RAM takes one cycle from
+the intake.
+
+5.2 Distribution
+----------------
+
+The hit word goes out on one registered broadcast bus (``dist_data``) with a
+valid for each slice. The top keeps a credit counter for each slice, set to 4
+by reset, and picks round-robin among the slices with credit. Results of
+different slices may return in any order, and the ray tag identifies them.
+
+5.3 Miss arbiter and staging
+----------------------------
+
+Each slice's misses enter a 4-entry miss FIFO at the top, whose entry is
+returned to the slice as ``miss_credit`` when it leaves. A round-robin arbiter
+sends at most one miss a cycle to the L2, and only when a staging slot is
+free.
+``l2_req_id`` is the slot number. The 64 slots hold one line each in the two
+``tfu_ram_64x256`` (bits 255:0 in the first, 511:256 in the second). A slot
+table records the slice of each slot and whether it is outstanding or filled,
+and a list for each slice keeps that slice's slots in request order.
+
+Fills may return in any order and are written to their slot. A fill write
+wins over a staging read, which is retried in the next cycle. A fill for a
+slot that is not outstanding, including a second fill for one slot, is dropped
+and counted in ``FILL_DROP_COUNT``. Fills are ignored while the core logic is
+in reset.
+
+5.4 Fill forwarding
+-------------------
+
+A slice receives the fill of its oldest outstanding slot once that fill has
+arrived and the top holds the slice's fill credit (1 after reset). The staging
+read output is registered, and the forwarding register, which is clock gated,
+drives one 512-bit ``fill_data`` bus to all four slices with a ``fill_valid``
+for each. The slot is freed when its line is read out. The slice returns the
+credit after its last bank write.
+
+5.5 Return
+----------
+
+Each slice's results enter a 4-entry return FIFO at the top, which returns
+``tex_credit`` when an entry leaves. A round-robin arbiter with a skid register
+drives ``ret_valid`` and ``ret_data`` at one result per cycle.
+
+5.6 Register block
+------------------
+
+The port side runs on ``reg_clk`` and passes each access into the core
+domain by a four-phase request and acknowledge through two ``tfu_sync``. The
+address, write flag and write data are held stable while the request is high,
+and the read data while the acknowledge is high, so these buses cross without
+synchronizers. The port side raises no new request while the synchronized
+acknowledge is still high.
+
+The registers (Interface Specification, Section 8.2), the load flags and the
+descriptor command logic are in the core domain. A descriptor write command
+is refused with ``DESC_ERROR`` when the index or the data have not been loaded
+since the last core reset, or when the descriptor is illegal. An accepted
+command holds the intake, sends a clear token to each slice (each needs a
+credit), waits for all four ``dist_clear_done`` pulses, writes the RAM, then
+acknowledges and opens the intake.
+
+5.7 Pass-through
+----------------
+
+``bvh_in`` is captured in stage 1, moved to stage 2 in the next cycle and
+driven to ``bvh_out`` from stage 2, which gives two cycles of latency. The two
+valid flops are neither reset nor gated and follow ``bvh_in_valid``. The 576
+data flops of each stage are clock gated by the valid of the stage before, so
+an idle bus costs no data flop clock power.
+
+6 Credits and buffer sizing
+===========================
+
+6.1 Credit loop
+---------------
+
+Each slice interface carries a valid and its data one way and a one-cycle
+credit pulse the other, with a register at both ends. The sender may send
+while its count of free receiver entries is above zero. The loop of the
+distribution credit is shown in the following table. The miss and return
+loops have the same length.
+
+====  ===============================================================
+Edge  Event
+====  ===============================================================
+0     Top decrements the counter and launches ``dist_valid``
+1     Slice input register captures the hit
+2     Hit written into the intake FIFO
+3     Front takes the hit, ``dist_credit`` launched
+4     Top input register captures the credit
+5     Counter incremented
+6     A hit using the returned credit can be launched
+====  ===============================================================
+
+The loop is about six cycles. With 4 credits a slice can take 4 hits in six
+cycles (0.67 a cycle), and four slices 2.7 a cycle.
+
+6.2 Buffer sizes
+----------------
+
+The sizes follow from the loop and from the rate that each interface must
+carry. The results are listed in the following table.
+
+===================  =======  ======================  ===========================
+Buffer               Entries  Rate needed             Rate at its credits
+===================  =======  ======================  ===========================
+Slice intake FIFO    4        0.25 hit a cycle        0.67 hit a cycle
+Top return FIFO      4        0.25 result a cycle     0.67 result a cycle
+Top miss FIFO        4        0.25 miss a cycle       0.67 miss a cycle
+Slice fill buffer    1        one line at the head    one line in about 10 cycles
+===================  =======  ======================  ===========================
+
+The intake rate of one hit per cycle spread over four slices needs 0.25 a
+cycle from each. Four credits give more than twice that, so that the intake
+keeps its rate while one slice is stalled on a fill. The miss FIFO covers the
+loop at a slice's quarter share of the one L2 request per cycle. A slice can
+produce misses faster, but then the L2 port, the 64 slots and the fill path
+set the rate.
+
+One fill buffer serves a slice because fills are consumed in order at the
+queue head. The fill loop is the forwarding register, the slice input
+register, the buffer, four bank writes, ``fill_credit`` and its capture and
+count at the top, about ten cycles for one line. A second buffer would hide
+only the credit return between two lines that are both staged already, at the
+cost of 512 flops a slice, and is the first change to make if the miss runs
+show the fill loop as the limit.
+
+6.3 All-hit trilinear rate
+--------------------------
+
+The unit must sustain one trilinear hit per cycle when taps hit and stay
+within a tile. The following table gives the load and capacity of each unit at
+that rate. Units of a slice are given for one slice.
+
+=======================  ==================  ====================================
+Unit                     Load                Capacity
+=======================  ==================  ====================================
+Intake at the top        1 hit/cycle         1 hit/cycle
+Distribution             0.25 hit/cycle      0.67 hit/cycle (credits)
+LOD                      0.25 hit/cycle      1 hit/cycle
+Addressing and tags      0.5 lookup/cycle    1 lookup/cycle
+Queue head and banks     0.5 tap/cycle       1 tap/cycle
+Filter, 4 channels       0.5 tap/cycle       1 tap/cycle
+Filter, 2 channels       0.5 tap/cycle       0.5 tap/cycle
+Return port              1 result/cycle      1 result/cycle
+=======================  ==================  ====================================
+
+A slice receives one hit every four cycles on average. A trilinear hit in
+cached tiles has two taps of one lookup each, so the slice needs one tap every
+two cycles at the tag stage, the banks and the filter. At ``FILTER_CHANNELS``
+4 the filter is busy half the time. The intake and the return port are the
+only units at their limit. The workload run must return at least 995 results
+per 1,000 cycles in its measured window.
+
+7 Floorplan
+===========
+
+7.1 Arrangement
+---------------
+
+The die is a rectangle of four slices in a 2x2 arrangement with a vertical
+spine for the top's logic between the west and east columns. Slice 0 is
+north-west, 1 north-east, 2 south-west and 3 south-east. West slices are
+placed R0 and east slices MY, so that the pin edges of all slices face the
+spine. The two rows are separated by a plain channel of 4 um.
+
+7.2 Slice outline
+-----------------
+
+The slice is sized from its content at 52% utilization, counting macros and
+cells together. The derivation is given in the following table.
+
+=====================  =============  =============================================
+Item                   Area (um2)     Derivation
+=====================  =============  =============================================
+Texel banks            2,809          8 x 8.36 x 42.0
+Tag arrays             204            2 x 6.08 x 16.8
+Queue arrays           468            2 x 8.36 x 28.0
+Macros                 3,481
+Cells                  3,000 (est.)   24,000 cells x 0.125 um2
+Core at 52%            12,464         (3,481 + 3,000) / 0.52
+Outline                12,480         96 x 130 um
+=====================  =============  =============================================
+
+The outline is taller than wide because of the pins. A slice can route only to
+M5, and its signal pins stand on M4, the horizontal layer below, along the
+vertical pin edge. The pin count, per interface of the Lilypad-TFU Interface
+Specification, Section 12, is shown in the following table.
+
+=============================  ====
+Interface                      Pins
+=============================  ====
+``dist_`` (256 data + 4)       260
+``fill_`` (512 data + 2)       514
+``miss_`` (48 data + 2)        50
+``tex_`` (96 data + 2)         98
+``scan_``                      17
+``core_clk``, ``core_rst_n``   2
+Total                          941
+=============================  ====
+
+At two M4 tracks (0.048 um pitch) a pin, 941 pins need 90.3 um of the 130 um
+edge. The pin edge is kept free of macros in a strip about 15 um wide that
+holds the port registers.
+
+7.3 Slice macro placement
+-------------------------
+
+The eight banks stand in facing pairs, a bank in MY opposite a bank in R0
+across a short channel, so that the pin edge of each bank faces logic. Four
+banks are flush with the north edge and four with the south edge. This leaves
+a horizontal logic band of 130 - 2 x 42 = 46 um between them that reaches from
+the pin strip to the filter, which is needed because the macros block M1 to M4
+and the slice routes only to M5. The filter sits in that band between the
+north and south banks. The LOD and addressing logic, the tag arrays and the
+queue arrays lie between the pin strip and the banks. Each macro keeps a halo
+for its M4 pins and for hold buffers.
+
+7.4 Spine and die
+-----------------
+
+The spine holds the top's macros and cells. Its width is set by the widest
+macro with the clearance on both sides that lets the top reach the slice pins
+behind it. The die follows from the slices and the spine. The derivation is
+given in the following table.
+
+=====================  ================  ============================================
+Item                   Value             Derivation
+=====================  ================  ============================================
+Spine width            60 um             33.25 + 2 x 12 = 57.25, rounded up
+Spine macros           4,517 um2         16.72 x 84.0 + 2 x 33.25 x 46.8
+Spine cells            2,800 um2 (est.)  about 5,100 flops at 0.365 um2 as scan
+                                         flops (1,860) and their logic
+Spine utilization      46% (est.)        (4,517 + 2,800) / (60 x 264)
+Die width              252 um            96 + 60 + 96
+Die height             264 um            130 + 4 + 130
+Die area               66,528 um2
+=====================  ================  ============================================
+
+The descriptor RAM stands near the hit pins and the two staging RAMs near the
+fill pins. Each spine RAM stands on the spine's center line with at least
+12 um free on both sides. The three RAMs take 84 + 2 x 46.8 = 178 um of the
+spine height. The return logic is at the north end, and the register block and
+the clock and reset entry at the south end. The pass-through stages and the
+fill forwarding register sit in the spine, so the fill fan-out to the four
+slices stays inside it.
+
+Hit, L2 and pass-through wires cross the slices on M6, with M7 for jogs, and
+enter the spine. The east column carries the most, 577 ``bvh_in`` and 575 L2
+wires (1,152), against about 4,100 M6 tracks over the die height. The top's
+pins are listed by edge in the Lilypad-TFU Integration Notes, Section 4.
+
+7.5 Power grid
+--------------
+
+Slices route on M1 to M5. Their grid is M1 and M2 rails under the rows and
+vertical M5 straps, joined to the macros' M4 supply pins. The top routes
+signals to M7 and carries its grid on M8 and M9, joined to the slices' M5
+straps through via stacks. The static drop limit of 3% a rail is split
+between the levels because their drops add. The split is given in the
+following table.
+
+=====  ============  ============  ========================================
+Level  Share         At 0.63 V     Macro power for IR analysis
+=====  ============  ============  ========================================
+Slice  1.0%          6.3 mV        10.4 mW (8 x 1.0, 2 x 0.4, 2 x 0.8)
+Top    2.0%          12.6 mV       8.5 mW (2.5, 2 x 3.0)
+=====  ============  ============  ========================================
+
+8 Timing plan
+=============
+
+8.1 Margins
+-----------
+
+Timing is closed at SS, 0.63 V, 100 C for setup and at SS and FF for hold.
+The margins are given in the following table.
+
+=============================  ============  ============
+Item                           Base (A0)     B0
+=============================  ============  ============
+Core clock period              937 ps        937 ps
+Setup uncertainty              30 ps         30 ps
+Hold uncertainty               5 ps          10 ps
+OCV derate, cells and nets     5%            5%
+OCV derate, macros             10%           10%
+Max transition, data           150 ps        110 ps
+Max transition, clock          60 ps         60 ps
+Skew within a domain           100 ps        100 ps
+=============================  ============  ============
+
+The macros get twice the cell derate because their views are typical only.
+
+8.2 Loops and fixed paths
+-------------------------
+
+The known single-cycle loops are the tag loop of Section 4.4, the round-robin
+pointers and the credit counters. The tag loop is planned at about 650 ps of
+the 937 ps at SS (est.). The pass-through's two cycles are fixed, and its
+stage-to-stage paths have almost no logic, which makes them the first hold
+endpoints at B0.
+
+8.3 Macro clock branch
+----------------------
+
+A register-to-macro path must arrive at least 50 ps plus the hold uncertainty
+after the clock at the macro pin. A launching register at the FF corner
+supplies much less than that with a short wire. A slice has 828 macro input
+pins and the top 666, so delaying each with hold cells would spend much of the
+budget of Section 8.4. The macro clock pins are instead taken on a branch that
+arrives about 30 ps (est.) earlier than their launching registers. The
+register-to-macro paths give that time up from their setup slack, and the
+macro-to-register paths, which start with 218 ps of clock-to-output, gain it.
+
+8.4 Hold buffers and Vt mix
+---------------------------
+
+Hold buffers are budgeted well under their limits so that B0 has room. The
+budgets are given in the following table.
+
+=====  ==================  =========  ===========================  =================
+Level  Cell area (est.)    Limit      Budget before the ECO         Room for B0
+=====  ==================  =========  ===========================  =================
+Slice  3,000 um2           8%         5%, 150 um2                  3%, 90 um2
+Top    2,800 um2           10%        7%, 196 um2                  3%, 84 um2
+=====  ==================  =========  ===========================  =================
+
+Flops, clock gates and clock buffers are LVT. Other logic is LVT or RVT.
+SLVT is used only where repair needs it, up to 25% of the cells of each level.
+
+8.5 Port budgets
+----------------
+
+The top port budgets are given in the following table. They are the external
+part of the cycle at each port.
+
+=====================================  ============  =========
+Ports                                  Edge          Budget
+=====================================  ============  =========
+``hit_*``                              west          420 ps
+``l2_req_*``, ``l2_fill_*``            east          515 ps
+``ret_*``                              north         470 ps
+``bvh_in_*``, ``bvh_out_*``            east, west    470 ps
+``cfg_*`` (``reg_clk``)                south         2.0 ns
+All ports in shift mode                              4.0 ns
+=====================================  ============  =========
+
+8.6 Slice port budgets
+----------------------
+
+A slice port is registered at both ends, so a slice port path is the
+top's register, the spine wire and any boundary buffer on one side, and the
+slice's register on the other. The slice budgets are derived from that wiring
+in the slice constraints. This section is to be completed with the figures
+and the arithmetic of that derivation.
+
+9 Verification
+==============
+
+9.1 Reference model and protocol models
+---------------------------------------
+
+A Python reference model gives each hit's result from the texture memory
+image, the descriptors and the registers, bit for bit with the Lilypad-TFU
+Interface Specification, Sections 4 to 7. The cache changes timing only, so
+results are compared per ray tag. The miss, staging and fill messages and the
+tag pipeline are model-checked before the cache RTL, as described in the
+Lilypad-TFU Protocol Models. Each counterexample they give becomes a
+testbench case.
+
+9.2 Testbench
+-------------
+
+The self-checking testbench of ``tfu_top`` is written from the Interface
+Specification by an engineer other than the RTL's author. It drives the ports
+with an L2 model that returns fills out of order after random delays and keeps
+the L2 reset rule, a shader side with varied ``ret_ready``, a register host on
+``reg_clk`` and BVH traffic in every run, with a checker that every node
+leaves once, two cycles after it entered. The slice is tested where it stands,
+in this testbench. The runs named in the design review are listed in the
+following table.
+
+================  ============================================================
+Run               Content
+================  ============================================================
+``workload``      trilinear hits in cached tiles at one hit per cycle, prints
+                  ``FIGURE hits_per_kcycle N`` (Section 6.3)
+``registers``     register accesses in traffic, bias and descriptor rewrites,
+                  refused commands, aliasing at the largest legal texture
+``core_reset``    core reset in traffic, after a miss allocation, with fills
+                  in flight, and a stale fill that is dropped and counted
+``bvh``           BVH nodes through a core reset and single-node gaps
+``backpressure``  long ``ret_ready`` low periods and a slow L2, with all
+                  credits in use
+================  ============================================================
+
+Other runs cover scattered misses, tile crossings with wrap and clamp, the
+register reset in each phase of the handshake, and both resets at their
+minimum length, alone and together, from a random start state.
+
+9.3 Sign-off
+------------
+
+Each level is signed off by the installed ``signoff`` command with its
+configuration in ``signoff/``. It checks the testbench on RTL and netlists,
+coverage and mutants, equivalence, clock-domain crossings, setup and hold in
+each mode at the slow and fast corners with extracted parasitics, port budgets,
+electrical limits, the layout, the power grid and static IR drop, DRC and LVS.
+Short scripts of the project cover a scan shift simulation through each
+chain, a four-state simulation in which no control output is unknown after
+reset, flat timing across the hierarchy, and the targets that the command does
+not measure (SLVT share, hold-buffer share, B0 move count). CI runs the lock, design and
+bench checks, the slice flow through global placement and an equivalence proof
+of its netlist on every landing.
+
+10 B0 ECO
+=========
+
+A0 tapes out from the base database, and B0 is derived from it by an ECO. B0
+raises the hold uncertainty to 10 ps at both corners and lowers the data
+transition limit to 110 ps (Section 8.1). The ECO is a script on each level's
+routed database. Floorplan, pins, macros and clock tree are frozen, and the
+RTL is unchanged. The limits of the ECO are given in the following table.
+
+============================  ========================  ========================
+Limit                         Slice                     Top
+============================  ========================  ========================
+Cells moved (2%)              480 (est.)                260 (est.)
+Hold-buffer area              8% of cell area           10% of cell area
+SLVT share                    25% of cells              25% of cells
+Setup                         closed                    closed
+============================  ========================  ========================
+
+The raised hold margin lands hardest on the pass-through's stage-to-stage
+paths and on the SRAM-to-register paths, where the same endpoints carry little
+setup slack. Hold is repaired with delay cells placed next to the endpoint,
+in the whitespace that the floorplan leaves beside the pass-through stages and
+the macro pin edges. Where the endpoint has too little setup slack for the
+delay, cells earlier on its setup path are swapped to a faster Vt to make
+room. Transition
+faults are repaired by resizing the driver first and by splitting the net with
+a buffer second. Added and resized cells are legalized with bounded
+displacement, so that the moved-cell count stays within the budget, and the
+touched nets are rerouted incrementally.
+
+B0 has a separate sign-off configuration with the same limits, its own targets
+and a frozen table naming the A0 database. Its netlist is proved equal to the
+frozen RTL. The before-and-after table of worst hold slack, worst transition
+and setup WNS for each level is part of the hand-off.
