@@ -271,8 +271,9 @@ where *tri* is the triangle term taken as an integer (s8.8), and *bias* is the
 sum of the per-hit bias, the descriptor bias and the ``LOD_BIAS`` register,
 each an s4.4 value taken as an integer.
 
-If the cosine is zero or *H* is infinite, the hit takes the highest level. If
-not, and *H* is zero or the cosine is infinite, it takes level 0. Otherwise
+If the cosine is zero or *H* is infinite, the hit takes level *max_level*
+with a fraction of 0. If not, and *H* is zero or the cosine is infinite, it
+takes level 0 with a fraction of 0. Otherwise
 *lod* is clamped to 0 at the bottom and to 256 *max_level* at the top. The
 clamped value gives the level *L* (bits above 7) and the fraction *f*
 (bits 7:0).
