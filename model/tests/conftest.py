@@ -1,0 +1,8 @@
+# ============================================================================
+# conftest.py  Import path for the model tests
+# ============================================================================
+
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
