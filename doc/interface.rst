@@ -69,8 +69,8 @@ Reset            Minimum low time
 ===============  =====================================================
 
 **Core reset.** The reset reaches the core logic through a synchronizer and
-two distribution stages. From the sixth rising edge of ``core_clk`` after
-``core_rst_n`` falls, and until the core logic leaves reset, ``hit_ready``,
+two distribution stages. After the fifth rising edge of ``core_clk`` at which
+``core_rst_n`` is low, and until the core logic leaves reset, ``hit_ready``,
 ``l2_req_valid`` and ``ret_valid`` are low and ``l2_fill_valid`` is ignored.
 Transfers completed before that edge are ordinary transfers. Every hit, miss,
 fill and result in flight is then discarded, and an accepted hit whose result
@@ -82,8 +82,9 @@ acknowledged exactly once. Its write may be applied to the reset registers or
 lost, and software repeats its set-up after a core reset. The BVH pass-through
 is not reset and keeps moving.
 
-**Register reset.** While ``reg_rst_n`` is low, ``cfg_ack`` is low and
-``cfg_req`` is ignored. An access in progress is abandoned. Its write may
+**Register reset.** After the third rising edge of ``reg_clk`` at which
+``reg_rst_n`` is low, and until the register logic leaves reset, ``cfg_ack`` is
+low and ``cfg_req`` is ignored. An access in progress is abandoned. Its write may
 already have taken effect. The core keeps running, and no hit, result or L2
 transfer is affected.
 
@@ -91,9 +92,9 @@ transfer is affected.
 ------------------------------
 
 Let edge 1 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
-high. The core logic leaves reset after edge 4. ``hit_ready`` is high after
-edge 5, and a hit presented with ``hit_valid`` high from edge 5 on is accepted
-at edge 6. ``l2_fill_valid`` is taken from edge 5 on.
+high. The core logic leaves reset after edge 4. Unless a descriptor access takes the intake in that cycle
+(Section 9), ``hit_ready`` is high after edge 5, and a hit presented with
+``hit_valid`` high from edge 5 on is accepted at edge 6. ``l2_fill_valid`` is taken from edge 5 on.
 
 A release that violates the setup time of the synchronizer may move these
 edges by one.
@@ -394,7 +395,8 @@ write.
 
 A write of 1 to ``DESC_COMMAND.READ`` (with ``WRITE`` 0) loads descriptor
 ``DESC_INDEX`` into ``DESC_DATA0`` to ``DESC_DATA3`` and then acknowledges.
-With both bits 1, only the write is done.
+With both bits 1, only the write is done. A read command changes neither
+``DESC_ERROR`` nor the load flags.
 
 9 Ordering and shared resources
 ===============================
@@ -429,7 +431,8 @@ Register access and hit intake              A descriptor read or write takes one
 ===============
 
 ``l2_req_id`` names one of 64 staging slots. A request is made only when a slot
-is free, and the slot stays outstanding until its fill arrives. Fills may
+is free. The slot is outstanding from the request transfer until its fill
+arrives. Fills may
 return in any order, after any delay, and need no ready. The L2 answers every
 accepted request once, with the 64 bytes of the requested line address.
 
@@ -442,8 +445,9 @@ request of this unit that it has accepted and not answered. The unit ignores
 ===================
 
 ``bvh_out_valid`` equals ``bvh_in_valid`` delayed by exactly two cycles of
-``core_clk``. When ``bvh_in_valid`` is high at edge *n*, ``bvh_out_data``
-equals that cycle's ``bvh_in_data`` after edge *n* + 2. ``bvh_out_data`` is not
+``core_clk``. When ``bvh_in_valid`` is sampled high at edge *n*,
+``bvh_out_valid`` and ``bvh_out_data`` sampled at edge *n* + 2 equal the
+values of ``bvh_in_valid`` and ``bvh_in_data`` sampled at edge *n*. ``bvh_out_data`` is not
 defined while ``bvh_out_valid`` is low. The pass-through has no reset and no
 back pressure and keeps moving through either reset. ``bvh_out_valid`` is
 defined from the third edge after ``bvh_in_valid`` is first driven.

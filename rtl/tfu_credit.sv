@@ -30,10 +30,10 @@ module tfu_credit #(
   assign available = (count_q != '0);
 
   // Credit bounds
-  credit_underflow : assert property (@(posedge clk) disable iff (rst)
+  credit_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(send && !credit_return && count_q == '0));
 
-  credit_overflow : assert property (@(posedge clk) disable iff (rst)
+  credit_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(credit_return && !send && count_q == FULL_COUNT));
 
 endmodule

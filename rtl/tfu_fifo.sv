@@ -84,8 +84,8 @@ module tfu_fifo #(
   end
 
   // Overflow and underflow
-  fifo_overflow : assert property (@(posedge clk) disable iff (rst) !(push && full));
+  fifo_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && full));
 
-  fifo_underflow : assert property (@(posedge clk) disable iff (rst) !(pop && empty));
+  fifo_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && empty));
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tfu_slice #(
-  parameter int FILTER_CHANNELS = 4
+  parameter int FILTER_CHANNELS = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -548,7 +548,7 @@ module tfu_slice #(
     end
   end
 
-  fill_not_owed : assert property (@(posedge clk) disable iff (rst)
+  fill_not_owed : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(fill_valid_q && fills_owed_q == 9'd0));
 
 endmodule

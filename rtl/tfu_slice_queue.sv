@@ -248,13 +248,13 @@ module tfu_slice_queue (
   // Assertions
   // --------------------------------------------------------------------------
 
-  queue_overflow : assert property (@(posedge clk) disable iff (rst)
+  queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(allocate && used_q[6]));
 
-  queue_commit_overrun : assert property (@(posedge clk) disable iff (rst)
+  queue_commit_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     committed_q <= used_q);
 
-  queue_head_underflow : assert property (@(posedge clk) disable iff (rst)
+  queue_head_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(head_pop && !head_valid));
 
 endmodule

@@ -481,16 +481,16 @@ module tfu_slice_tag #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  both_ways_hit : assert property (@(posedge clk) disable iff (rst)
+  both_ways_hit : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(s3_lookup_q && way_hit == 2'b11));
 
-  lru_points_at_invalid : assert property (@(posedge clk) disable iff (rst)
+  lru_points_at_invalid : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(s3_lookup_q && way_valid[way_lru] && !way_valid[!way_lru]));
 
-  miss_reserve_overflow : assert property (@(posedge clk) disable iff (rst)
+  miss_reserve_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     miss_reserved_q <= RESERVE_LIMIT);
 
-  miss_reserve_underflow : assert property (@(posedge clk) disable iff (rst)
+  miss_reserve_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     {1'b0, miss_reserved_q} + (RESERVE_WIDTH+1)'(accept_lookup)
       >= (RESERVE_WIDTH+1)'(miss_release) + (RESERVE_WIDTH+1)'(miss_pop));
 

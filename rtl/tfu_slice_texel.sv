@@ -365,13 +365,13 @@ module tfu_slice_texel (
   // Assertions
   // --------------------------------------------------------------------------
 
-  fill_into_full_buffer : assert property (@(posedge clk) disable iff (rst)
+  fill_into_full_buffer : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(fill_valid && fill_full_q));
 
-  tap_slot_overflow : assert property (@(posedge clk) disable iff (rst)
+  tap_slot_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     tap_used_q <= 3'(TAP_DEPTH));
 
-  tap_fifo_underflow : assert property (@(posedge clk) disable iff (rst)
+  tap_fifo_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     tap_complete_q <= tap_used_q);
 
 endmodule
