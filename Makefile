@@ -1,0 +1,156 @@
+# ============================================================================
+# Makefile  Synthesis and layout of the Lilypad-TFU levels
+# ============================================================================
+
+BUILD           ?= build
+THREADS         ?= 6
+SIGNOFF_HOME    ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
+SIGNOFF_SDC_DIR ?= $(SIGNOFF_HOME)
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must name the installed flow, which holds the ASAP7 platform)
+endif
+
+include flow/common/platform.mk
+include tools/tools.mk
+
+.PHONY: all slice top slice_synth slice_gplace slice_place slice_views \
+        top_synth top_place ci_flow images clean_slice clean_top FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: slice top
+
+# ----------------------------------------------------------------------------
+# Level inputs
+# ----------------------------------------------------------------------------
+
+WRAPPERS              := $(wildcard rtl/tfu_ram_*.sv rtl/tfu_rf_*.sv) \
+                         rtl/tfu_clock_gate.sv rtl/tfu_sync.sv
+SLICE_MACROS          := fakeram7_256x32 fakeregfile_32x46 fakeregfile_64x64
+TOP_MACROS            := fakeram_256x128 fakeram7_64x256
+
+RTL_FILES_tfu_slice   ?= $(filter-out rtl/tfu_top%,$(wildcard rtl/*.sv))
+RTL_FILES_tfu_top     ?= $(wildcard rtl/tfu_top*.sv) $(WRAPPERS)
+RESET_INPUTS_tfu_slice := core_rst_n
+SDC_tfu_slice         ?= constraints/tfu_slice.sdc
+SDC_tfu_top           ?= constraints/tfu_top.sdc
+SYNTH_SDC_tfu_slice   ?= $(SDC_tfu_slice)
+SYNTH_SDC_tfu_top     ?= $(SDC_tfu_top)
+SDC_FILES_tfu_slice   ?= $(SDC_tfu_slice)
+SDC_FILES_tfu_top     ?= $(SDC_tfu_top) constraints/tfu_top_crossings.sdc
+
+SLICE_VIEWS           := $(BUILD)/tfu_slice/views
+VIEW_FILES_tfu_top    := $(SLICE_VIEWS)/tfu_slice.lef $(SLICE_VIEWS)/tfu_slice_SS.lib
+MACRO_LIBS_tfu_slice  := $(foreach m,$(SLICE_MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS_tfu_slice  := $(foreach m,$(SLICE_MACROS),$(LEF_DIR)/$(m).lef)
+MACRO_LIBS_tfu_top    := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
+                         $(SLICE_VIEWS)/tfu_slice_SS.lib
+MACRO_LEFS_tfu_top    := $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) \
+                         $(SLICE_VIEWS)/tfu_slice.lef
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp changes only when the content of its inputs does, so that a touched
+# but unchanged file rebuilds nothing.
+define stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/%/synth.inputs: FORCE
+	$(call stamp,$(RTL_FILES_$*) $(SDC_FILES_$*) $(VIEW_FILES_$*) tools/synth.tcl)
+
+$(BUILD)/%/flow.inputs: FORCE
+	$(call stamp,$(filter-out %/image.tcl,$(wildcard flow/common/*.tcl flow/common/*.py flow/$*/*)) \
+	  $(SDC_FILES_$*) $(VIEW_FILES_$*))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+STAGE_ENV_tfu_slice = DESIGN=tfu_slice RESULTS_DIR=$(BUILD)/tfu_slice \
+  LEVEL_DIR=flow/tfu_slice THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tfu_slice)" \
+  LIB_FILES="$(LIBS_SS)" MACRO_LIB_FILES="$(MACRO_LIBS_tfu_slice)" \
+  SDC_FILE=$(SDC_tfu_slice) TAP_CELL=$(TAP_CELL) SCAN_FLOP=$(SCAN_FLOP) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" PYTHON=$(PYTHON) SIGNAL_LAYERS=M2-M5 \
+  SCAN_PLAN="core_clk:8" SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) PLACE_DENSITY=0.65
+
+STAGE_ENV_tfu_top = DESIGN=tfu_top RESULTS_DIR=$(BUILD)/tfu_top \
+  LEVEL_DIR=flow/tfu_top THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tfu_top)" \
+  LIB_FILES="$(LIBS_SS)" MACRO_LIB_FILES="$(MACRO_LIBS_tfu_top)" \
+  SDC_FILE=$(SDC_tfu_top) TAP_CELL=$(TAP_CELL) SCAN_FLOP=$(SCAN_FLOP) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" PYTHON=$(PYTHON) SIGNAL_LAYERS=M2-M7 \
+  SCAN_PLAN="core_clk:8 reg_clk:1" SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) PLACE_DENSITY=0.65
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.inputs
+	$(call run_synth,$*)
+
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/flow.inputs
+	$(call run_stage,$*,2_1_floorplan)
+
+$(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb
+	$(call run_stage,$*,2_2_pdn)
+
+$(BUILD)/%/2_3_scan.odb: $(BUILD)/%/2_2_pdn.odb
+	$(call run_stage,$*,2_3_scan)
+
+$(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_3_scan.odb
+	$(call run_stage,$*,3_1_gplace)
+
+$(BUILD)/%/3_2_place.odb: $(BUILD)/%/3_1_gplace.odb
+	$(call run_stage,$*,3_2_place)
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS := SS TT FF
+
+# The abstract comes with the slow corner's session.
+$(SLICE_VIEWS)/tfu_slice.lef: $(SLICE_VIEWS)/tfu_slice_SS.lib
+
+$(SLICE_VIEWS)/tfu_slice_%.lib: $(BUILD)/tfu_slice/3_2_place.odb
+	$(call run_views,tfu_slice,$*,$(LIBS_$*))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+slice_synth:  $(BUILD)/tfu_slice/1_synth.v
+slice_gplace: $(BUILD)/tfu_slice/3_1_gplace.odb
+slice_place:  $(BUILD)/tfu_slice/3_2_place.odb
+slice_views:  $(SLICE_VIEWS)/tfu_slice.lef $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/tfu_slice_$(c).lib)
+slice:        slice_place slice_views
+
+top_synth:    $(BUILD)/tfu_top/1_synth.v
+top_place:    $(BUILD)/tfu_top/3_2_place.odb
+top:          top_place
+
+# CI runs the slice through global placement with every stage check in force.
+ci_flow:      slice_gplace
+
+$(BUILD)/tfu_top/synth.inputs $(BUILD)/tfu_top/flow.inputs: $(VIEW_FILES_tfu_top)
+
+# Pictures come from the open layout viewer, which reads the DEF.
+doc/images/%.png: $(BUILD)/%/3_2_place.odb
+	@echo "$*: picture"
+	@$(STAGE_ENV_$*) QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
+	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+
+images: doc/images/tfu_slice.png doc/images/tfu_top.png
+
+clean_slice:
+	rm -rf $(BUILD)/tfu_slice
+clean_top:
+	rm -rf $(BUILD)/tfu_top
+
+FORCE:
+
+# Landing checks
+-include tools/ci.mk
