@@ -154,3 +154,11 @@ FORCE:
 
 # Landing checks
 -include tools/ci.mk
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI; needs the rumur package)
+# ----------------------------------------------------------------------------
+
+.PHONY: model
+model:
+	model/murphi/run.sh

@@ -422,7 +422,9 @@ Two hits on one cached line                 Both read the line. A line is never 
 Misses of several hits on one line          Each miss is requested from the L2 on its own. Nothing
                                             merges them.
 Fill for a staging slot not outstanding     Dropped and counted in ``FILL_DROP_COUNT``. This
-                                            includes a second fill for one slot.
+                                            includes a second fill for one slot
+                                            that arrives before the slot is
+                                            requested again.
 Register access and hit intake              A descriptor read or write takes one cycle from the
                                             intake.
 ==========================================  ========================================================
@@ -431,8 +433,12 @@ Register access and hit intake              A descriptor read or write takes one
 ===============
 
 ``l2_req_id`` names one of 64 staging slots. A request is made only when a slot
-is free. The slot is outstanding from the request transfer until its fill
-arrives. Fills may
+is free. A slot is outstanding from the edge at which its request is accepted
+(``l2_req_valid`` and ``l2_req_ready`` high) until its fill is taken. A fill is
+judged against the requests accepted before the edge at which
+``l2_fill_valid`` is sampled, so a fill sampled at the edge of the request
+transfer, or earlier, is dropped. The L2 never sends a second fill for one
+request. Fills may
 return in any order, after any delay, and need no ready. The L2 answers every
 accepted request once, with the 64 bytes of the requested line address.
 
