@@ -357,25 +357,25 @@ The following table lists the registers. Addresses are word addresses.
 Unlisted addresses read as 0 and ignore writes. Writes to read-only registers
 are ignored.
 
-=======  ===================  ====  ===========  ===========================================
-Addr     Name                 Type  Reset        Fields
-=======  ===================  ====  ===========  ===========================================
-0x000    ``ID``               RO    0x54465501   Unit identifier
-0x001    ``CONTROL``          RW    0x00000001   [0] ``INTAKE_EN``: 0 holds ``hit_ready`` low
-0x002    ``LOD_BIAS``         RW    0x00000000   [7:0] global LOD bias, s4.4
-0x003    ``STATUS``           RO    0x00000000   [0] ``DESC_ERROR``, [1] ``INDEX_LOADED``,
-                                                 [2] ``DATA_LOADED``
-0x004    ``DESC_INDEX``       RW    0x00000000   [7:0] descriptor index
-0x005    ``DESC_DATA0``       RW    0x00000000   Descriptor bits 31:0
-0x006    ``DESC_DATA1``       RW    0x00000000   Descriptor bits 63:32
-0x007    ``DESC_DATA2``       RW    0x00000000   Descriptor bits 95:64
-0x008    ``DESC_DATA3``       RW    0x00000000   Descriptor bits 127:96
-0x009    ``DESC_COMMAND``     WO    0x00000000   [0] ``WRITE``, [1] ``READ``; reads as 0
-0x010    ``HIT_COUNT``        RO    0x00000000   Hits accepted, wraps
-0x011    ``RESULT_COUNT``     RO    0x00000000   Results returned, wraps
-0x012    ``L2_REQUEST_COUNT`` RO    0x00000000   L2 requests accepted, wraps
-0x013    ``FILL_DROP_COUNT``  RO    0x00000000   Fills dropped, wraps
-=======  ===================  ====  ===========  ===========================================
+=======  ======================  ====  ===========  ===========================================
+Addr     Name                    Type  Reset        Fields
+=======  ======================  ====  ===========  ===========================================
+0x000    ``ID``                  RO    0x54465501   Unit identifier
+0x001    ``CONTROL``             RW    0x00000001   [0] ``INTAKE_EN``: 0 holds ``hit_ready`` low
+0x002    ``LOD_BIAS``            RW    0x00000000   [7:0] global LOD bias, s4.4
+0x003    ``STATUS``              RO    0x00000000   [0] ``DESC_ERROR``, [1] ``INDEX_LOADED``,
+                                                    [2] ``DATA_LOADED``
+0x004    ``DESC_INDEX``          RW    0x00000000   [7:0] descriptor index
+0x005    ``DESC_DATA0``          RW    0x00000000   Descriptor bits 31:0
+0x006    ``DESC_DATA1``          RW    0x00000000   Descriptor bits 63:32
+0x007    ``DESC_DATA2``          RW    0x00000000   Descriptor bits 95:64
+0x008    ``DESC_DATA3``          RW    0x00000000   Descriptor bits 127:96
+0x009    ``DESC_COMMAND``        WO    0x00000000   [0] ``WRITE``, [1] ``READ``; reads as 0
+0x010    ``HIT_COUNT``           RO    0x00000000   Hits accepted, wraps
+0x011    ``RESULT_COUNT``        RO    0x00000000   Results returned, wraps
+0x012    ``L2_REQUEST_COUNT``    RO    0x00000000   L2 requests accepted, wraps
+0x013    ``FILL_DROP_COUNT``     RO    0x00000000   Fills dropped, wraps
+=======  ======================  ====  ===========  ===========================================
 
 Unused bits read as 0. ``INDEX_LOADED`` is set by a write to ``DESC_INDEX``.
 ``DATA_LOADED`` is set once each of ``DESC_DATA0`` to ``DESC_DATA3`` has been
