@@ -29,11 +29,28 @@ module tfu_credit #(
 
   assign available = (count_q != '0);
 
+  // Assertion enable
+  // The checks start after five cycles of reset. From a random start state
+  // the reset pipeline itself holds random values for its first four cycles.
+  bit [2:0] reset_cycles = 3'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (reset_cycles == 3'd5)
+      checks_armed <= 1'b1;
+
   // Credit bounds
-  credit_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  credit_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(send && !credit_return && count_q == '0));
 
-  credit_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  credit_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(credit_return && !send && count_q == FULL_COUNT));
 
 endmodule

@@ -83,9 +83,26 @@ module tfu_fifo #(
     assign entry_data[entry] = entry_q;
   end
 
-  // Overflow and underflow
-  fifo_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && full));
+  // Assertion enable
+  // The checks start after five cycles of reset. From a random start state
+  // the reset pipeline itself holds random values for its first four cycles.
+  bit [2:0] reset_cycles = 3'd0;
+  bit       checks_armed = 1'b0;
 
-  fifo_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && empty));
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (reset_cycles == 3'd5)
+      checks_armed <= 1'b1;
+
+  // Overflow and underflow
+  fifo_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(push && full));
+
+  fifo_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(pop && empty));
 
 endmodule

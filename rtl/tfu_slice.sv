@@ -548,7 +548,24 @@ module tfu_slice #(
     end
   end
 
-  fill_not_owed : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Assertion enable
+  // The checks start after five cycles of reset. From a random start state
+  // the reset pipeline itself holds random values for its first four cycles.
+  bit [2:0] reset_cycles = 3'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (reset_cycles == 3'd5)
+      checks_armed <= 1'b1;
+
+  fill_not_owed : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(fill_valid_q && fills_owed_q == 9'd0));
 
 endmodule

@@ -248,13 +248,30 @@ module tfu_slice_queue (
   // Assertions
   // --------------------------------------------------------------------------
 
-  queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Assertion enable
+  // The checks start after five cycles of reset. From a random start state
+  // the reset pipeline itself holds random values for its first four cycles.
+  bit [2:0] reset_cycles = 3'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (reset_cycles == 3'd5)
+      checks_armed <= 1'b1;
+
+  queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(allocate && used_q[6]));
 
-  queue_commit_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  queue_commit_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     committed_q <= used_q);
 
-  queue_head_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  queue_head_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(head_pop && !head_valid));
 
 endmodule

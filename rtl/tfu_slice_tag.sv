@@ -481,16 +481,33 @@ module tfu_slice_tag #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  both_ways_hit : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Assertion enable
+  // The checks start after five cycles of reset. From a random start state
+  // the reset pipeline itself holds random values for its first four cycles.
+  bit [2:0] reset_cycles = 3'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (reset_cycles == 3'd5)
+      checks_armed <= 1'b1;
+
+  both_ways_hit : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(s3_lookup_q && way_hit == 2'b11));
 
-  lru_points_at_invalid : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  lru_points_at_invalid : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(s3_lookup_q && way_valid[way_lru] && !way_valid[!way_lru]));
 
-  miss_reserve_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  miss_reserve_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     miss_reserved_q <= RESERVE_LIMIT);
 
-  miss_reserve_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  miss_reserve_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     {1'b0, miss_reserved_q} + (RESERVE_WIDTH+1)'(accept_lookup)
       >= (RESERVE_WIDTH+1)'(miss_release) + (RESERVE_WIDTH+1)'(miss_pop));
 

@@ -365,13 +365,30 @@ module tfu_slice_texel (
   // Assertions
   // --------------------------------------------------------------------------
 
-  fill_into_full_buffer : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Assertion enable
+  // The checks start after five cycles of reset. From a random start state
+  // the reset pipeline itself holds random values for its first four cycles.
+  bit [2:0] reset_cycles = 3'd0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd5)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (reset_cycles == 3'd5)
+      checks_armed <= 1'b1;
+
+  fill_into_full_buffer : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(fill_valid && fill_full_q));
 
-  tap_slot_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  tap_slot_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     tap_used_q <= 3'(TAP_DEPTH));
 
-  tap_fifo_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  tap_fifo_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     tap_complete_q <= tap_used_q);
 
 endmodule
