@@ -21,9 +21,8 @@ CELL_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 BENCH_RUNS := workload misses tiles backpressure registers desc_errors \
               core_reset reg_reset reset_min bvh
 
-# From a random start the design's own assertions judge random state before
-# the reset has acted, so the random-start run turns them off.
-RUN_ARGS_reset_min   := +verilator+rand+reset+2 +verilator+seed+7 +verilator+noassert
+# Random start state for the minimum-length reset run
+RUN_ARGS_reset_min   := +verilator+rand+reset+2 +verilator+seed+7
 POPPY_ARGS_reset_min := --two-state=random:7 --two-state-module tfu_top
 
 # ----------------------------------------------------------------------------
