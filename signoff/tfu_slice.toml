@@ -1,0 +1,87 @@
+# ============================================================================
+# tfu_slice.toml  Slice sign-off configuration
+# ============================================================================
+
+include = "signoff/tfu_slice.limits.toml"
+design = "designs/tfu_slice.json"
+
+# ----------------------------------------------------------------------------
+# Build outputs
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/tfu_slice/1_synth.v"
+def   = "build/tfu_slice/6_final.def"
+gds   = "build/tfu_slice/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tfu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tfu_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every slice port is registered at both ends. The outside share of a period
+# is the top's register, the spine wire with one repeater and the boundary
+# buffers, with room for skew between the levels.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# The slice is tested in place by the top-level testbench, so the top's own
+# memories need their models here too.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
