@@ -15,7 +15,7 @@ CI_TOP_SYNTH   ?= $(BUILD)/tfu_top/1_synth.v
 CI_LEFS         = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_tfu_slice)
 CI_LAYERS       = $(patsubst SIGNAL_LAYERS=%,%,$(filter SIGNAL_LAYERS=%,$(STAGE_ENV_tfu_slice)))
 
-CI_STEPS := ci_function_slice ci_function_top ci_flow eqcheck_slice \
+CI_STEPS := ci_model ci_cases ci_function_slice ci_function_top ci_flow eqcheck_slice \
             ci_early_slice ci_early_top ci_targets ci_targets_reject
 
 .PHONY: ci $(CI_STEPS)
@@ -33,6 +33,18 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Reference model and generated cases
+# ----------------------------------------------------------------------------
+
+ci_model:
+	$(PYTHON) -m pytest -q model/tests
+
+# The committed cases must be exactly what their generator writes.
+ci_cases:
+	$(PYTHON) tests/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
 
 # ----------------------------------------------------------------------------
 # Function
