@@ -1,0 +1,239 @@
+# ============================================================================
+# checks.mk  Scan, reset, flat timing and target checks of each level
+# ============================================================================
+
+ifndef TFU_CHECK_RULES
+TFU_CHECK_RULES := 1
+
+OWN_STAGE      ?= 3_2_place
+OWN_DIR         = $(BUILD)/own_checks
+OWN_THREADS    ?= 3
+OWN_SCRIPTS    := flow/own_checks
+POPPY_EXE      ?= poppy
+PNR_EXE        ?= laypnr
+PYTHON         ?= python3
+
+# Clocks are propagated only once the stage has a clock tree.
+OWN_CLOCK_TREE  = $(if $(filter 1_% 2_% 3_%,$(OWN_STAGE)),0,1)
+
+OWN_STEPS := check_scan_slice check_scan_top check_scan_reject \
+             check_reset check_reset_reject \
+             check_flat check_flat_reject \
+             check_targets_slice check_targets_top check_targets_reject
+
+.PHONY: own_checks $(OWN_STEPS)
+
+# Every step runs, so that one failure does not hide the next.
+own_checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "==== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "==== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Netlists and cell models
+# ----------------------------------------------------------------------------
+
+CELL_MODEL_DIR   = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_FILES = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
+OWN_CELLS        = $(OWN_DIR)/cells/asap7_cells.v
+MACRO_MODELS    := $(sort $(wildcard macros/*.sv))
+
+$(OWN_CELLS): $(OWN_SCRIPTS)/cell_models.py $(OWN_SCRIPTS)/icg_model.v
+	$(PYTHON) $(OWN_SCRIPTS)/cell_models.py --models $(CELL_MODEL_FILES) \
+	  --clock-gate $(OWN_SCRIPTS)/icg_model.v --out $@
+
+# The netlist of a stage, LEVEL/STAGE, with the chains as stitched. The
+# database is not a prerequisite, because naming it would let make run the
+# layout flow up to it.
+$(OWN_DIR)/%.v: FORCE
+	@test -f $(BUILD)/$*.odb || { echo "$(BUILD)/$*.odb is missing"; exit 1; }
+	@mkdir -p $(dir $@)
+	@if [ ! -f $@ ] || [ $(BUILD)/$*.odb -nt $@ ] || [ $(OWN_SCRIPTS)/write_netlist.tcl -nt $@ ]; then \
+	  echo "netlist $*"; \
+	  ODB_FILE=$(BUILD)/$*.odb NETLIST_FILE=$@ \
+	  $(PNR_EXE) -exit -no_splash -threads 1 $(OWN_SCRIPTS)/write_netlist.tcl > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; rm -f $@; exit 1; }; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_CLOCKS_tfu_slice  := $(foreach chain,0 1 2 3 4 5 6 7,core_clk)
+SCAN_CLOCKS_tfu_top    := $(foreach chain,0 1 2 3 4 5 6 7,core_clk) reg_clk
+SCAN_DEFINES_tfu_slice := -DSCAN_DUT=tfu_slice -DSCAN_CHAINS=8
+SCAN_DEFINES_tfu_top   := -DSCAN_DUT=tfu_top -DSCAN_CHAINS=9 -DSCAN_REG_CLK
+SLICE_NETLIST           = $(OWN_DIR)/tfu_slice/$(OWN_STAGE).v
+TOP_NETLIST             = $(OWN_DIR)/tfu_top/$(OWN_STAGE).v
+
+# scan_flush: level, run name, netlists (the level's own last).
+define scan_flush
+	$(PYTHON) $(OWN_SCRIPTS)/scan_check.py trace --netlist $(3) --top $(1) \
+	  --clocks $(SCAN_CLOCKS_$(1)) --plan $(BUILD)/$(1)/3_1_scan_chains.tsv \
+	  $(if $(filter tfu_top,$(1)),--through-blocks) \
+	  --out $(OWN_DIR)/$(1)/$(2)_trace.json --cycles $(OWN_DIR)/$(1)/$(2)_cycles
+	$(POPPY_EXE) sim -nospecify -v $(OWN_CELLS) $(addprefix -v ,$(MACRO_MODELS)) $(3) \
+	  $(OWN_SCRIPTS)/scan_shift_tb.sv $(SCAN_DEFINES_$(1)) --top scan_shift_tb \
+	  --threads 1 --build-threads $(OWN_THREADS) --cache $(OWN_DIR)/poppy \
+	  +cycles=$$(cat $(OWN_DIR)/$(1)/$(2)_cycles) +log=$(OWN_DIR)/$(1)/$(2)_flush.txt \
+	  > $(OWN_DIR)/$(1)/$(2)_sim.log 2>&1 || { tail -n 20 $(OWN_DIR)/$(1)/$(2)_sim.log; exit 1; }
+	$(PYTHON) $(OWN_SCRIPTS)/scan_check.py judge --trace $(OWN_DIR)/$(1)/$(2)_trace.json \
+	  --flush $(OWN_DIR)/$(1)/$(2)_flush.txt | tee $(OWN_DIR)/$(1)/$(2)_scan.rpt; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+check_scan_slice: SHELL := /bin/bash
+check_scan_slice: $(OWN_CELLS) $(SLICE_NETLIST)
+	$(call scan_flush,tfu_slice,$(OWN_STAGE),$(SLICE_NETLIST))
+
+check_scan_top: SHELL := /bin/bash
+check_scan_top: $(OWN_CELLS) $(SLICE_NETLIST) $(TOP_NETLIST)
+	$(call scan_flush,tfu_top,$(OWN_STAGE),$(SLICE_NETLIST) $(TOP_NETLIST))
+
+# A copy of the slice netlist whose 500th scan input is tied low must fail
+# both the trace and the flush.
+check_scan_reject: SHELL := /bin/bash
+check_scan_reject: $(OWN_CELLS) $(SLICE_NETLIST)
+	awk '/\.SI\(/ && ++count == 500 { sub(/\.SI\([^)]*\)/, ".SI(1\047b0)") } 1' \
+	  $(SLICE_NETLIST) > $(OWN_DIR)/tfu_slice/cut_link.v
+	! $(MAKE) --no-print-directory scan_cut_link > $(OWN_DIR)/tfu_slice/cut_link.log 2>&1
+	grep -q "tied to 1'b0" $(OWN_DIR)/tfu_slice/cut_link_scan.rpt
+	grep -q "never matches" $(OWN_DIR)/tfu_slice/cut_link_scan.rpt
+	grep -E "FAIL|^  " $(OWN_DIR)/tfu_slice/cut_link_scan.rpt
+
+.PHONY: scan_cut_link
+scan_cut_link: SHELL := /bin/bash
+scan_cut_link:
+	$(call scan_flush,tfu_slice,cut_link,$(OWN_DIR)/tfu_slice/cut_link.v)
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+
+# reset_run: level, RTL files, log.
+define reset_run
+	$(POPPY_EXE) sim -v $(OWN_CELLS) $(addprefix -v ,$(MACRO_MODELS)) $(2) \
+	  $(OWN_SCRIPTS)/reset_x_$(1)_tb.sv --top reset_x_$(1)_tb --seed 1 \
+	  --threads 1 --build-threads $(OWN_THREADS) --cache $(OWN_DIR)/poppy > $(3) 2>&1; \
+	  status=$$?; grep -E "^(reset check|UNKNOWN|ERROR)" $(3) | head -n 8; test $$status -eq 0
+endef
+
+check_reset: $(OWN_CELLS)
+	@mkdir -p $(OWN_DIR)/reset
+	$(call reset_run,slice,$(RTL_SOURCES),$(OWN_DIR)/reset/slice.log)
+	$(call reset_run,top,$(RTL_SOURCES),$(OWN_DIR)/reset/top.log)
+
+# A copy of the RTL in which tex_valid of the slice and hit_ready_q of the
+# intake keep their value through reset must fail at both levels.
+NO_RESET_DIR = $(OWN_DIR)/reset/no_reset
+
+check_reset_reject: $(OWN_CELLS)
+	rm -rf $(NO_RESET_DIR)
+	mkdir -p $(NO_RESET_DIR)
+	cp $(RTL_SOURCES) $(NO_RESET_DIR)/
+	sed -i "s/tex_valid <= 1'b0;/tex_valid <= tex_valid;/" $(NO_RESET_DIR)/tfu_slice.sv
+	sed -i "s/hit_ready_q <= 1'b0;/hit_ready_q <= hit_ready_q;/" $(NO_RESET_DIR)/tfu_top_intake.sv
+	test $$(diff -r rtl $(NO_RESET_DIR) | grep -c '^>') -eq 2
+	! { $(call reset_run,slice,$(NO_RESET_DIR)/*.sv,$(OWN_DIR)/reset/no_reset_slice.log); }
+	! { $(call reset_run,top,$(NO_RESET_DIR)/*.sv,$(OWN_DIR)/reset/no_reset_top.log); }
+	grep -q "^UNKNOWN .* tex_valid = 0000x" $(OWN_DIR)/reset/no_reset_slice.log
+	grep -q "^UNKNOWN .* hit_ready l2_req_valid ret_valid = x" $(OWN_DIR)/reset/no_reset_top.log
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+FLAT_MODES      := func shift
+FLAT_CORNERS    := SS FF
+FLAT_SDC_func   := constraints/tfu_top.sdc
+FLAT_SDC_shift  := constraints/tfu_top_shift.sdc
+FLAT_MACRO_LIBS  = $(sort $(MACRO_LIBS_tfu_slice) $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_tfu_top)))
+FLAT_DIR         = $(OWN_DIR)/flat/$(OWN_STAGE)
+
+# Parasitics of a routed stage, one file a level and corner, when present.
+flat_spef = $(wildcard $(BUILD)/$(1)/$(OWN_STAGE)_$(2).spef)
+
+# flat_run: mode, corner, slice netlist, top netlist, report prefix.
+define flat_run
+	@mkdir -p $(dir $(5))
+	@echo "flat timing $(1) $(2)"
+	@MODE=$(1) CORNER=$(2) LIB_FILES="$(LIBS_$(2)) $(FLAT_MACRO_LIBS)" \
+	SLICE_NETLIST=$(3) TOP_NETLIST=$(4) SDC_FILE=$(FLAT_SDC_$(1)) \
+	TOP_SPEF="$(call flat_spef,tfu_top,$(2))" SLICE_SPEF="$(call flat_spef,tfu_slice,$(2))" \
+	CLOCK_TREE=$(OWN_CLOCK_TREE) REPORT_PREFIX=$(5) \
+	$(PNR_EXE) -exit -no_splash -threads $(OWN_THREADS) $(OWN_SCRIPTS)/flat_timing.tcl > $(5).log 2>&1 \
+	  || { tail -n 20 $(5).log; exit 1; }
+endef
+
+FLAT_FIGURES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).figures))
+
+# One session a mode and corner, LEVEL_STAGE/MODE_CORNER.figures
+$(FLAT_DIR)/%.figures: $(SLICE_NETLIST) $(TOP_NETLIST) $(OWN_SCRIPTS)/flat_timing.tcl \
+                       $(FLAT_SDC_func) $(FLAT_SDC_shift) constraints/tfu_top_crossings.sdc
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(SLICE_NETLIST),$(TOP_NETLIST),$(FLAT_DIR)/$*)
+
+check_flat: $(FLAT_FIGURES)
+	@for figures in $(FLAT_FIGURES); do \
+	  grep -E "^(mode|corner|clocks|parasitics|wns_ps|tns_ps|hold_ps|skew_)" $$figures | paste -sd ' ' | tr -s ' '; \
+	done
+
+# A top netlist whose fourth slice names a module that does not exist must
+# stop the timing run.
+check_flat_reject: $(SLICE_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(FLAT_DIR)
+	sed 's/^ tfu_slice u_slice3 / tfu_slice_missing u_slice3 /' $(TOP_NETLIST) > $(FLAT_DIR)/missing_slice.v
+	test $$(grep -c '^ tfu_slice_missing u_slice3 ' $(FLAT_DIR)/missing_slice.v) -eq 1
+	! $(MAKE) --no-print-directory flat_missing_slice
+	grep -E "slice instances linked" $(FLAT_DIR)/missing_slice.log
+
+.PHONY: flat_missing_slice
+flat_missing_slice:
+	$(call flat_run,func,SS,$(SLICE_NETLIST),$(FLAT_DIR)/missing_slice.v,$(FLAT_DIR)/missing_slice)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+TARGET_LEFS = $(CELL_LEFS) $(MACRO_LEFS_tfu_slice) $(MACRO_LEFS_tfu_top)
+
+# targets_run: level, DEF, report, extra arguments.
+define targets_run
+	$(PYTHON) $(OWN_SCRIPTS)/targets.py --level $(1) --def $(2) $(addprefix --lef ,$(TARGET_LEFS)) \
+	  --spec doc/interface.rst $(4) | tee $(3); \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+# Skew comes from the flat timing of the whole unit, for both levels.
+check_targets_slice: SHELL := /bin/bash
+check_targets_slice: $(FLAT_FIGURES)
+	@mkdir -p $(OWN_DIR)/tfu_slice
+	$(call targets_run,tfu_slice,$(BUILD)/tfu_slice/$(OWN_STAGE).def,$(OWN_DIR)/tfu_slice/$(OWN_STAGE)_targets.rpt,\
+	  --start-def $(BUILD)/tfu_slice/2_1_floorplan.def --flat-figures $(FLAT_FIGURES))
+
+check_targets_top: SHELL := /bin/bash
+check_targets_top: $(FLAT_FIGURES)
+	@mkdir -p $(OWN_DIR)/tfu_top
+	$(call targets_run,tfu_top,$(BUILD)/tfu_top/$(OWN_STAGE).def,$(OWN_DIR)/tfu_top/$(OWN_STAGE)_targets.rpt,\
+	  --flat-figures $(FLAT_FIGURES))
+
+# A copy of the slice DEF with every RVT cell turned SLVT must fail the Vt
+# share.
+check_targets_reject: SHELL := /bin/bash
+check_targets_reject:
+	@mkdir -p $(OWN_DIR)/tfu_slice
+	sed 's/_ASAP7_75t_R + /_ASAP7_75t_SL + /' $(BUILD)/tfu_slice/$(OWN_STAGE).def > $(OWN_DIR)/tfu_slice/all_slvt.def
+	! { $(call targets_run,tfu_slice,$(OWN_DIR)/tfu_slice/all_slvt.def,$(OWN_DIR)/tfu_slice/all_slvt_targets.rpt,\
+	  --start-def $(BUILD)/tfu_slice/2_1_floorplan.def); }
+	grep -E "^slvt_share .* FAIL$$" $(OWN_DIR)/tfu_slice/all_slvt_targets.rpt
+
+endif
