@@ -12,6 +12,11 @@
 set_max_delay 937 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
+# A zero input delay on each reset's own clock gives the bound above an
+# arrival, so the first synchronizer stages are not left unconstrained.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+
 # ----------------------------------------------------------------------------
 # reg_clk to core_clk handshake
 # ----------------------------------------------------------------------------
