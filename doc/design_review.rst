@@ -12,18 +12,19 @@ Lilypad-TFU Design Review
 The Lilypad-TFU Implementation Plan was reviewed before any design work by
 reviewers who had only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets and reported only faults that they
-could show. The plan was fixed for each finding (R1 to R9). The changed plan
-was reviewed again in the same way, which gave S1 to S3. The following table
-gives each failing case, its severity, the fix and the test or run that
+could show. The plan was fixed for each finding (R1 to R9). A second reading
+of the plan and the requirements, with nothing run, gave the cases S1 to S3,
+each of which held for the plan. The protocol models gave M1. The following
+table gives each failing case, its severity, the fix and the test or run that
 covers it. Runs are those of the testbench.
 
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | ID   | Failing case                                 | Severity | Fix                                      | Covered by                   |
 +======+==============================================+==========+==========================================+==============================+
-| R1   | A tag way of the 32x46 array has 23 bits,    | High     | Textures are limited to 2048 texels a    | Run ``registers`` (aliasing  |
-|      | but a 4096 x 4096 texture needs 27 with its  |          | side and 2^21 texels at level 0, and an  | at the largest legal         |
-|      | valid bit. Two tiles of one texture that     |          | illegal descriptor is refused with       | texture, refused descriptor) |
-|      | differ only in the bits that do not fit      |          | ``DESC_ERROR``. The tag holds the        |                              |
+| R1   | A tag way of the 32x46 array has 23 bits,    | High     | Textures are limited to 2048 texels a    | Run ``desc_errors``          |
+|      | but a 4096 x 4096 texture needs 27 with its  |          | side and 2^21 texels at level 0, and an  | (aliasing at the largest     |
+|      | valid bit. Two tiles of one texture that     |          | illegal descriptor is refused with       | legal texture, refused       |
+|      | differ only in the bits that do not fit      |          | ``DESC_ERROR``. The tag holds the        | descriptors)                 |
 |      | share a set and a tag, and the second lookup |          | texture index, level bits 3:1 and tile   |                              |
 |      | returns the texels of the first.             |          | bits 16:5. The valid bits are flops.     |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
@@ -86,21 +87,26 @@ covers it. Runs are those of the testbench.
 |      | logic. Its cells come near 2,800 um2 and not |          | are derived from it.                     | spine                        |
 |      | the 1,800 um2 of the plan.                   |          |                                          |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| S1   | The top could not tell when a slice had      | High     | An in-order clear token on the           | Run ``registers``            |
-|      | drained past its tag stage, so a descriptor  |          | distribution bus, and a done pulse from  |                              |
-|      | write could leave stale lines valid.         |          | each slice (Lilypad-TFU Interface        |                              |
+| S1   | The top could not tell when a slice had      | High     | An in-order clear token on the           | Run ``registers`` (rewrite   |
+|      | drained past its tag stage, so a descriptor  |          | distribution bus, and a done pulse from  | with hits in the LOD and     |
+|      | write could leave stale lines valid.         |          | each slice (Lilypad-TFU Interface        | addressing stages)           |
 |      |                                              |          | Specification, Sections 8.3 and 12).     |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| S2   | Two lookups of one ray that carry the same   | Medium   | The field is a tag that the sender keeps | The specification, no        |
-|      | ray ID give results that cannot be told      |          | unique among outstanding hits (Interface | hardware change              |
+| S2   | Two lookups of one ray that carry the same   | Medium   | The field is a tag that the sender keeps | Run ``misses`` (two lookups  |
+|      | ray ID give results that cannot be told      |          | unique among outstanding hits (Interface | per ray, checked per tag)    |
 |      | apart.                                       |          | Specification, Section 4.1, and the      |                              |
 |      |                                              |          | Lilypad-TFU Integration Notes, Section   |                              |
 |      |                                              |          | 3.1).                                    |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| S3   | A descriptor write that waits through a core | High     | Load flags, cleared by the core reset,   | Runs ``registers`` and       |
-|      | reset resumes with the index and data        |          | and refusal of the command with          | ``core_reset``               |
+| S3   | A descriptor write that waits through a core | High     | Load flags, cleared by the core reset,   | Run ``desc_errors`` (command |
+|      | reset resumes with the index and data        |          | and refusal of the command with          | held across a core reset)    |
 |      | cleared and overwrites descriptor 0.         |          | ``DESC_ERROR`` when either is clear      |                              |
 |      |                                              |          | (Interface Specification, Section 8.3).  |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| M1   | A stray fill sampled before, or at the edge  | High     | A fill is judged against the requests    | Run ``core_reset`` (stray    |
+|      | of, the request transfer of its slot is      |          | accepted before its edge, so such a fill | fill in the cycle of the     |
+|      | written into the slot, and the real fill     |          | is dropped and counted (Interface        | request and at its transfer) |
+|      | is then dropped.                             |          | Specification, Section 10).              |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 
 2 Checked and found sound

@@ -398,6 +398,12 @@ A write of 1 to ``DESC_COMMAND.READ`` (with ``WRITE`` 0) loads descriptor
 With both bits 1, only the write is done. A read command changes neither
 ``DESC_ERROR`` nor the load flags.
 
+A descriptor write command that is still draining when a core reset takes
+effect writes nothing. It is taken again after the reset and refused with
+``DESC_ERROR``, because the reset clears the load flags. The acknowledge of a
+write command waits for the drain, which can take as long as ``ret_ready``
+holds results back.
+
 9 Ordering and shared resources
 ===============================
 
@@ -438,7 +444,9 @@ is free. A slot is outstanding from the edge at which its request is accepted
 judged against the requests accepted before the edge at which
 ``l2_fill_valid`` is sampled, so a fill sampled at the edge of the request
 transfer, or earlier, is dropped. The L2 never sends a second fill for one
-request. Fills may
+request. A second fill that arrives anyway before the slot is
+requested again, including one while the slot is filled but not yet
+forwarded, is dropped and counted. Fills may
 return in any order, after any delay, and need no ready. The L2 answers every
 accepted request once, with the 64 bytes of the requested line address.
 
