@@ -271,11 +271,16 @@ module tfu_filter #(
     end
   end
 
+  // Channel fields are written at constant offsets. A variable base on the
+  // left-hand side becomes a shift with a negative base in the word-level
+  // netlist, which Verilator evaluates wrongly (results with zero channels).
   always_ff @(posedge result_clk) begin
     res_data[31:0] <= s2_ray;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_channel[lane] < 3'd4) begin
-        res_data[32 + 16*lane_channel[lane] +: 16] <= (s2_kind == KIND_SECOND) ? blend[lane] : s2_value[lane];
+      for (int channel = 0; channel < 4; channel++) begin
+        if (lane_channel[lane] == 3'(channel)) begin
+          res_data[32 + 16*channel +: 16] <= (s2_kind == KIND_SECOND) ? blend[lane] : s2_value[lane];
+        end
       end
     end
   end

@@ -284,6 +284,8 @@ module tfu_top (
     .allocate_slice   (allocate_slice),
     .alloc_ready      (alloc_ready),
     .alloc_slot       (alloc_slot),
+    .request_accepted (request_accepted),
+    .request_slot     (l2_req_id),
     .fill_check       (fill_check),
     .fill_slot        (fill_slot),
     .fill_outstanding (fill_outstanding),

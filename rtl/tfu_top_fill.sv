@@ -53,13 +53,18 @@ module tfu_top_fill (
   logic [511:0] ram_read_data;
 
   // Fill input register
-  // Fills are ignored until the core logic leaves reset.
+  // Fills are ignored until the core logic leaves reset. The slot number is
+  // reset and taken only with a fill, because it selects in the slot table
+  // and an unknown select there reaches the request port in the gates.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       in_valid_q <= 1'b0;
-    else
+      in_id_q    <= 6'd0;
+    end else begin
       in_valid_q <= l2_fill_valid;
-    in_id_q <= l2_fill_id;
+      if (l2_fill_valid)
+        in_id_q <= l2_fill_id;
+    end
   end
 
   tfu_clock_gate u_in_gate (

@@ -37,12 +37,15 @@ module tfu_top_intake (
   logic         hit_ready_q;
   logic         s0_valid_q;
   logic [191:0] s0_data_q;
+  logic [7:0]   s0_bias_q;
   logic         s1_valid_q;
   logic [1:0]   s1_slice_q;
   logic [191:0] s1_data_q;
+  logic [7:0]   s1_bias_q;
   logic         s2_valid_q;
   logic [1:0]   s2_slice_q;
   logic [191:0] s2_data_q;
+  logic [7:0]   s2_bias_q;
   logic         ram_read_q;
   logic [127:0] ram_read_data;
   logic [127:0] descriptor_q;
@@ -89,8 +92,12 @@ module tfu_top_intake (
     .gated_clk   (s0_clk)
   );
 
-  always_ff @(posedge s0_clk)
+  // The register bias is taken with the hit, because a hit accepted before a
+  // LOD_BIAS write can still wait in these stages when the write lands.
+  always_ff @(posedge s0_clk) begin
     s0_data_q <= hit_data;
+    s0_bias_q <= lod_bias;
+  end
 
   // Descriptor read
   // The register block takes the RAM for one cycle, and s0 waits.
@@ -116,6 +123,7 @@ module tfu_top_intake (
   always_ff @(posedge s1_clk) begin
     s1_slice_q <= slice_choice;
     s1_data_q  <= s0_data_q;
+    s1_bias_q  <= s0_bias_q;
   end
 
   tfu_clock_gate u_descriptor_gate (
@@ -138,6 +146,7 @@ module tfu_top_intake (
   always_ff @(posedge s2_clk) begin
     s2_slice_q <= s1_slice_q;
     s2_data_q  <= s1_data_q;
+    s2_bias_q  <= s1_bias_q;
   end
 
   // Slice hit word
@@ -148,7 +157,7 @@ module tfu_top_intake (
 
   assign hit_bias        = 10'(signed'(s2_data_q[191:184]));
   assign descriptor_bias = 10'(signed'(descriptor_q[69:62]));
-  assign register_bias   = 10'(signed'(lod_bias));
+  assign register_bias   = 10'(signed'(s2_bias_q));
   assign bias_sum        = hit_bias + descriptor_bias + register_bias;
 
   assign word_data = {

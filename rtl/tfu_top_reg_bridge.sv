@@ -74,8 +74,14 @@ module tfu_top_reg_bridge (
   end
 
   // Request fields, stable while the request is high
+  // They are reset because they steer the register decode and the command
+  // sequence, which must not see an unknown select from power-up.
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (reg_rst) begin
+      access_write_q <= 1'b0;
+      access_addr_q  <= 10'd0;
+      access_wdata_q <= 32'd0;
+    end else if (capture) begin
       access_write_q <= request_write;
       access_addr_q  <= request_addr;
       access_wdata_q <= request_wdata;
