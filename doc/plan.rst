@@ -381,8 +381,10 @@ The hit register takes ``hit_data`` and feeds the read address of the
 descriptor RAM, which is read every cycle. The RAM output is registered, the
 bias sum (per-hit, descriptor and ``LOD_BIAS``, s6.4) is formed and the
 256-bit slice hit word is built (Interface Specification, Section 12.1).
-``hit_ready`` is registered, and a skid entry behind it keeps the rate at one
-hit per cycle. A register access to the descriptor RAM takes one cycle from
+The ``LOD_BIAS`` value is taken with the hit when it is accepted, so a bias
+write never reaches a hit accepted before it. ``hit_ready`` rises only when
+the first intake stage is free at the next edge, which keeps the rate at one
+hit per cycle without a skid entry. A register access to the descriptor RAM takes one cycle from
 the intake.
 
 5.2 Distribution
@@ -549,7 +551,8 @@ The die is a rectangle of four slices in a 2x2 arrangement with a vertical
 spine for the top's logic between the west and east columns. Slice 0 is
 north-west, 1 north-east, 2 south-west and 3 south-east. West slices are
 placed R0 and east slices MY, so that the pin edges of all slices face the
-spine. The two rows are separated by a plain channel of 4 um.
+spine. The two rows are separated by a plain channel of 4.32 um (16 rows of
+0.27 um).
 
 7.2 Slice outline
 -----------------
@@ -735,11 +738,29 @@ All ports in shift mode                              4.0 ns
 8.6 Slice port budgets
 ----------------------
 
-A slice port is registered at both ends, so a slice port path is the
-top's register, the spine wire and any boundary buffer on one side, and the
-slice's register on the other. The slice budgets are derived from that wiring
-in the slice constraints. This section is to be completed with the figures
-and the arithmetic of that derivation.
+A slice port is registered at both ends, so a slice port path is the top's
+register, the spine wire and any boundary buffer on one side, and the slice's
+register on the other. The budgets count from the mean clock arrival at the
+slice registers. The following table gives the outside share of an input path
+at SS with 5% derate, from a timing run of a small netlist of these parts.
+
+==============================================  ==========
+Part                                            Delay
+==============================================  ==========
+Top scan flop clock-to-output (SDFHx2)          57 ps
+BUFx4 driving 80 um of M5                       50 ps
+One repeater                                    58 ps
+Wire RC over 160 um                             23 ps
+Skew allowed between the levels                 30 ps
+Total                                           218 ps
+==============================================  ==========
+
+An output path mirrors it at 190 ps (buffer 50, repeater 58, wire 23, top
+setup 29, skew 30). Both budgets are set to 300 ps, 32% of the period, which
+leaves 82 and 110 ps for detours and the fill fan-out and 607 ps inside the
+slice, where about 70 ps is needed. ``core_rst_n`` takes the same 300 ps. The
+driver is BUFx4_ASAP7_75t_R and the load 10 fF. In shift mode every port has
+4.0 ns.
 
 9 Verification
 ==============
