@@ -30,14 +30,21 @@ endef
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# run_stage: level name, stage name.
+# Hooks with the router's own commands, sourced by the stages that name
+# them.
+HOOKS := PRE_RESIZE_TCL=tools/hooks/long_nets.tcl \
+         PRE_GLOBAL_ROUTE_TCL=tools/hooks/long_nets.tcl \
+         POST_DETAIL_ROUTE_TCL=tools/hooks/routed_repair.tcl
+
+# run_stage: level name, stage name, optional extra environment.
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@echo "$(1): $(2)"
-	@$(STAGE_ENV_$(1)) \
+	@start=$$(date +%s); \
+	$(STAGE_ENV_$(1)) $(HOOKS) $(3) \
 	$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/common/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
-	  { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	  { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(1): $(2) $$(( $$(date +%s) - start )) s"
 endef
 
 # run_views: level name, corner (SS, TT or FF), that corner's cell libraries.
@@ -45,9 +52,9 @@ endef
 # corners gives every view the slow clock-to-output.
 define run_views
 	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "$(1): 3_3_views $(2)"
+	@echo "$(1): 7_views $(2)"
 	@$(STAGE_ENV_$(1)) VIEW_CORNER=$(2) LIB_FILES="$(3)" \
-	$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/common/3_3_views.tcl \
-	  > $(BUILD)/$(1)/logs/3_3_views_$(2).log 2>&1 || \
-	  { tail -n 30 $(BUILD)/$(1)/logs/3_3_views_$(2).log; exit 1; }
+	$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/common/7_views.tcl \
+	  > $(BUILD)/$(1)/logs/7_views_$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/$(1)/logs/7_views_$(2).log; exit 1; }
 endef
