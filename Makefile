@@ -3,7 +3,7 @@
 # ============================================================================
 
 BUILD           ?= build
-THREADS         ?= 6
+THREADS         ?= 8
 SIGNOFF_HOME    ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
 SIGNOFF_SDC_DIR ?= $(SIGNOFF_HOME)
 
@@ -14,8 +14,9 @@ endif
 include flow/common/platform.mk
 include tools/tools.mk
 
-.PHONY: all slice top slice_synth slice_gplace slice_place slice_views \
-        top_synth top_place ci_flow images clean_slice clean_top FORCE
+.PHONY: all slice top slice_synth slice_gplace slice_place slice_cts slice_grt \
+        slice_route slice_final slice_views top_synth top_place top_cts top_grt \
+        top_route top_final ci_flow images clean_slice clean_top FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -46,6 +47,9 @@ MACRO_LIBS_tfu_slice  := $(foreach m,$(SLICE_MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS_tfu_slice  := $(foreach m,$(SLICE_MACROS),$(LEF_DIR)/$(m).lef)
 MACRO_LIBS_tfu_top    := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
                          $(SLICE_VIEWS)/tfu_slice_SS.lib
+FAST_MACRO_LIBS_tfu_top := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
+                         $(SLICE_VIEWS)/tfu_slice_FF.lib
+GDS_FILES_tfu_top     := $(BUILD)/tfu_slice/6_final.gds
 MACRO_LEFS_tfu_top    := $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) \
                          $(SLICE_VIEWS)/tfu_slice.lef
 
@@ -64,9 +68,13 @@ endef
 $(BUILD)/%/synth.inputs: FORCE
 	$(call stamp,$(RTL_FILES_$*) $(SDC_FILES_$*) $(VIEW_FILES_$*) tools/synth.tcl)
 
+# Shared scripts, level scripts and constraints. Each stage also depends on
+# its own script, so that a change there reruns that stage and the later ones.
+STAGE_SCRIPTS := $(wildcard flow/common/[0-9]_*)
+
 $(BUILD)/%/flow.inputs: FORCE
-	$(call stamp,$(filter-out %/image.tcl,$(wildcard flow/common/*.tcl flow/common/*.py flow/$*/*)) \
-	  $(SDC_FILES_$*) $(VIEW_FILES_$*))
+	$(call stamp,$(filter-out %/image.tcl $(STAGE_SCRIPTS),$(wildcard flow/common/*.tcl flow/common/*.py flow/$*/*)) \
+	  $(wildcard tools/hooks/*.tcl) $(SDC_FILES_$*) $(VIEW_FILES_$*))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -88,23 +96,51 @@ STAGE_ENV_tfu_top = DESIGN=tfu_top RESULTS_DIR=$(BUILD)/tfu_top \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" PYTHON=$(PYTHON) SIGNAL_LAYERS=M2-M7 \
   SCAN_PLAN="core_clk:8 reg_clk:1" SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) PLACE_DENSITY=0.65
 
+# From the clock tree on, each stage loads the fast corner beside the slow.
+ROUTE_ENV_tfu_slice = FAST_LIB_FILES="$(LIBS_FF)" \
+  FAST_MACRO_LIB_FILES="$(MACRO_LIBS_tfu_slice)" CTS_MAX_SKEW=40 CTS_BUF_DISTANCE=40 CLOCK_LAYERS=M4-M5 \
+  MACRO_EARLY_PS=60 SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 ROUTE_WNS_LIMIT_PS=30
+
+ROUTE_ENV_tfu_top = FAST_LIB_FILES="$(LIBS_FF)" \
+  FAST_MACRO_LIB_FILES="$(FAST_MACRO_LIBS_tfu_top)" CTS_MAX_SKEW=40 CLOCK_LAYERS=M4-M7 \
+  MACRO_EARLY_PS=60 SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 ROUTE_WNS_LIMIT_PS=30
+
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.inputs
 	$(call run_synth,$*)
 
-$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/flow.inputs
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/flow.inputs flow/common/2_1_floorplan.tcl
 	$(call run_stage,$*,2_1_floorplan)
 
-$(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb
+$(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb flow/common/2_2_pdn.tcl
 	$(call run_stage,$*,2_2_pdn)
 
-$(BUILD)/%/2_3_scan.odb: $(BUILD)/%/2_2_pdn.odb
+$(BUILD)/%/2_3_scan.odb: $(BUILD)/%/2_2_pdn.odb flow/common/2_3_scan.tcl
 	$(call run_stage,$*,2_3_scan)
 
-$(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_3_scan.odb
+$(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_3_scan.odb flow/common/3_1_gplace.tcl
 	$(call run_stage,$*,3_1_gplace)
 
-$(BUILD)/%/3_2_place.odb: $(BUILD)/%/3_1_gplace.odb
+$(BUILD)/%/3_2_place.odb: $(BUILD)/%/3_1_gplace.odb flow/common/3_2_place.tcl
 	$(call run_stage,$*,3_2_place)
+
+$(BUILD)/%/4_1_cts.odb: $(BUILD)/%/3_2_place.odb flow/common/4_1_cts.tcl
+	$(call run_stage,$*,4_1_cts,$(ROUTE_ENV_$*))
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_1_cts.odb flow/common/5_1_grt.tcl
+	$(call run_stage,$*,5_1_grt,$(ROUTE_ENV_$*))
+
+$(BUILD)/%/5_2_drt.odb: $(BUILD)/%/5_1_grt.odb flow/common/5_2_drt.tcl
+	$(call run_stage,$*,5_2_drt,$(ROUTE_ENV_$*))
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def: $(BUILD)/%/5_2_drt.odb flow/common/6_final.tcl
+	$(call run_stage,$*,6_final,$(ROUTE_ENV_$*) FILL_CELLS="$(FILL_CELLS)")
+
+# The GDS is streamed again whenever the final DEF changes.
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/6_gds.py
+	@echo "$*: 6_gds"
+	@$(STAGE_ENV_$*) GDS_FILES="$(CELL_GDS) $(GDS_FILES_$*)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  $(PYTHON) flow/common/6_gds.py $< $@ > $(BUILD)/$*/logs/6_gds.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/$*/logs/6_gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
@@ -115,7 +151,7 @@ VIEW_CORNERS := SS TT FF
 # The abstract comes with the slow corner's session.
 $(SLICE_VIEWS)/tfu_slice.lef: $(SLICE_VIEWS)/tfu_slice_SS.lib
 
-$(SLICE_VIEWS)/tfu_slice_%.lib: $(BUILD)/tfu_slice/3_2_place.odb
+$(SLICE_VIEWS)/tfu_slice_%.lib: $(BUILD)/tfu_slice/6_final.odb flow/common/7_views.tcl
 	$(call run_views,tfu_slice,$*,$(LIBS_$*))
 
 # ----------------------------------------------------------------------------
@@ -125,22 +161,34 @@ $(SLICE_VIEWS)/tfu_slice_%.lib: $(BUILD)/tfu_slice/3_2_place.odb
 slice_synth:  $(BUILD)/tfu_slice/1_synth.v
 slice_gplace: $(BUILD)/tfu_slice/3_1_gplace.odb
 slice_place:  $(BUILD)/tfu_slice/3_2_place.odb
+slice_cts:    $(BUILD)/tfu_slice/4_1_cts.odb
+slice_grt:    $(BUILD)/tfu_slice/5_1_grt.odb
+slice_route:  $(BUILD)/tfu_slice/5_2_drt.odb
+slice_final:  $(BUILD)/tfu_slice/6_final.odb $(BUILD)/tfu_slice/6_final.gds
 slice_views:  $(SLICE_VIEWS)/tfu_slice.lef $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/tfu_slice_$(c).lib)
-slice:        slice_place slice_views
+slice:        slice_final slice_views
 
 top_synth:    $(BUILD)/tfu_top/1_synth.v
 top_place:    $(BUILD)/tfu_top/3_2_place.odb
-top:          top_place
+top_cts:      $(BUILD)/tfu_top/4_1_cts.odb
+top_grt:      $(BUILD)/tfu_top/5_1_grt.odb
+top_route:    $(BUILD)/tfu_top/5_2_drt.odb
+top_final:    $(BUILD)/tfu_top/6_final.odb $(BUILD)/tfu_top/6_final.gds
+top:          top_final
 
 # CI runs the slice through global placement with every stage check in force.
 ci_flow:      slice_gplace
 
 $(BUILD)/tfu_top/synth.inputs $(BUILD)/tfu_top/flow.inputs: $(VIEW_FILES_tfu_top)
 
-# Pictures come from the open layout viewer, which reads the DEF.
-doc/images/%.png: $(BUILD)/%/3_2_place.odb
+# Pictures come from the open layout viewer, which reads the DEF. The
+# resolution is in um a pixel.
+IMAGE_RESOLUTION_tfu_slice := 0.3
+IMAGE_RESOLUTION_tfu_top   := 0.5
+
+doc/images/%.png: $(BUILD)/%/6_final.def
 	@echo "$*: picture"
-	@$(STAGE_ENV_$*) QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
+	@$(STAGE_ENV_$*) QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
 
 images: doc/images/tfu_slice.png doc/images/tfu_top.png
@@ -152,8 +200,9 @@ clean_top:
 
 FORCE:
 
-# Landing checks
+# Landing checks and the project's own checks
 -include tools/ci.mk
+-include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI; needs the rumur package)

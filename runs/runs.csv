@@ -9,3 +9,13 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 004_filter_channels_3,2026-12-22,ee0430c-dirty,tfu_slice,3_2_place,38.6,0.0,-4.7,,,4641.6,26262
 006_clean_rebuild,2026-12-22,ee0430c-dirty,tfu_slice,3_2_place,40.2,0.0,-4.7,,,4813.7,27386
 006_clean_rebuild,2026-12-22,ee0430c-dirty,tfu_top,3_2_place,16.6,0.0,2.0,,,5021.7,32021
+007_slice_route,2026-12-23,c2f90cd-dirty,tfu_slice,6_final,28.1,0.0,4.1,0,0,4838.9,29306
+008_top_spine_60,2026-12-23,c2f90cd-dirty,tfu_top,5_1_grt,-168.3,-18430.3,5.7,18736,,5603.2,39938
+008_top_spine_80,2026-12-23,c2f90cd-dirty,tfu_top,5_1_grt,-289.1,-51177.5,5.1,3081,,5700.3,40816
+008_top_upper_layers,2026-12-23,c2f90cd-dirty,tfu_top,5_1_grt,17.3,0.0,6.4,2347,,5190.8,35808
+008_top_channel_rows,2026-12-23,c2f90cd-dirty,tfu_top,6_final,-31.5,-31.5,-8.4,0,0,5261.1,35864
+008_top_spread_pins,2026-12-23,c2f90cd-dirty,tfu_top,6_final,32.5,0.0,4.0,0,0,5449.8,37945
+009_memory_groups,2026-12-23,c2f90cd-dirty,tfu_slice,6_final,29.9,0.0,3.2,0,0,4831.3,29131
+010_slice_electrical,2026-12-23,c2f90cd-dirty,tfu_slice,6_final,29.4,0.0,5.0,0,0,4875.5,29339
+010_slice_electrical,2026-12-23,c2f90cd-dirty,tfu_top,6_final,10.8,0.0,3.2,0,0,5360.9,37384
+011_top_final,2026-12-23,c2f90cd-dirty,tfu_top,6_final,15.5,0.0,3.0,0,0,5421.4,37664

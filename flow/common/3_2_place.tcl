@@ -9,10 +9,22 @@ set reports $results/reports
 read_db $results/3_1_gplace.odb
 source flow/common/read_constraints.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
+if {[info exists ::env(PRE_RESIZE_TCL)]} {
+  source $::env(PRE_RESIZE_TCL)
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Repair leaves a net under case analysis as it is, which left the scan
+# enable tree 70 ps over the slew limit on 468 pins. The case analysis is
+# lifted here so that the enable gets its buffer tree, and the next stage
+# reads the constraints again.
+unset_case_analysis [get_ports scan_en]
+
+# Sign-off wants a buffer between every input and its logic.
+buffer_ports -inputs
 
 estimate_parasitics -placement
 repair_design

@@ -107,13 +107,17 @@ def spread_groups(groups, low, high, offset, pitch, tracks_per_pin):
     return placed
 
 
-def place_group(names, low, high, offset, pitch, tracks_per_pin):
-    """Place one pin group in the middle of a window along an edge."""
+def place_group(names, low, high, offset, pitch, tracks_per_pin, spread=False):
+    """Place one pin group in the middle of a window along an edge. With
+    spread, the pins take as many tracks each as the window allows."""
     tracks = track_positions(low, high, offset, pitch)
     needed = len(names) * tracks_per_pin
     if needed > len(tracks):
         raise SystemExit(f"window {low:.1f} to {high:.1f} holds {len(tracks)} tracks, "
                          f"{len(names)} pins need {needed}")
+    if spread:
+        tracks_per_pin = len(tracks) // len(names)
+        needed = len(names) * tracks_per_pin
     start = (len(tracks) - needed) // 2
     return [(name, tracks[start + i * tracks_per_pin]) for i, name in enumerate(names)]
 

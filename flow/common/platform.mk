@@ -35,6 +35,15 @@ LIBS_FF      := $(call cell_libs,FF)
 LIBS_TT      := $(call cell_libs,TT)
 
 # ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The fake memories come with no layout and stay empty cells in the GDS.
+GDS_ALLOW_EMPTY := fake.*
+
+# ----------------------------------------------------------------------------
 # Cell choices
 # ----------------------------------------------------------------------------
 
@@ -44,6 +53,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
                   DHL* DLL* *DFF*_ASAP7_75t_R
 
 TAP_CELL     := TAPCELL_ASAP7_75t_L
+FILL_CELLS   := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 SCAN_FLOP    := SDFHx1_ASAP7_75t_L
 SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_L
 TIE_HI       := TIEHIx1_ASAP7_75t_L

@@ -16,7 +16,7 @@ import floorplan_lib as fp
 
 UTILIZATION      = 0.52
 HEIGHT           = 129.6     # 60 x 2.16, a common step of rows and M4 tracks
-FIRST_CELL_AREA  = 3974.0    # um2 of cells in the first synthesis of the real RTL
+FIRST_CELL_AREA  = 3655.4    # um2 of the 22,260 cells of the first synthesis at two channels
 PIN_STRIP        = 15.0      # macro-free strip along the east edge
 PAIR_CHANNEL     = 9.936     # logic between the pin edges of a facing pair
 PAIR_GAP         = 1.08      # between the backs of two pairs
@@ -79,14 +79,18 @@ def main(design_path, results):
             lines.append(fp.macro_tcl(row[2 * pair + 1], fp.snap_down(x_east, fp.GRID), y, "R0"))
 
     # Queue and tag register files stack against the north and south edges,
-    # pins east towards the lookup logic and the pin strip.
+    # pins east towards the lookup logic and the pin strip. Their M4 pins
+    # only get router access when the macro origin is on the M4 pitch, so the
+    # stacks are snapped to it. The south pair cannot abut on the pitch, and
+    # a gap of 0.032 um between them broke M4 spacing, so the south tag file
+    # stands one pitch further up.
     for queue, tag, north in ((queues[0], tags[0], True), (queues[1], tags[1], False)):
         if north:
-            queue_y = HEIGHT - queue["height"]
-            tag_y   = queue_y - tag["height"]
+            queue_y = fp.snap_down(HEIGHT - queue["height"], M4_PITCH)
+            tag_y   = fp.snap_down(queue_y - tag["height"], M4_PITCH)
         else:
             queue_y = 0.0
-            tag_y   = queue["height"]
+            tag_y   = fp.snap_up(queue["height"] + M4_PITCH, M4_PITCH)
         lines.append(fp.macro_tcl(queue, column_x, queue_y, "MY"))
         lines.append(fp.macro_tcl(tag, column_x, tag_y, "MY"))
 

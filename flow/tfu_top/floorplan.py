@@ -14,7 +14,11 @@ import floorplan_lib as fp
 # Settings
 # ----------------------------------------------------------------------------
 
-SPINE_WIDTH   = 60.048      # 1112 sites
+# The spine holds the top's cells and its three memories at about 50%. After
+# the clock tree the cells take 5,600 um2 and the memories 4,516 um2, which
+# at the die height of 263.5 um gives 77 um. 60 um overflowed global routing
+# at the staging memories.
+SPINE_WIDTH   = 80.028      # 1482 sites
 ROW_CHANNEL   = 4.32        # 2.16 um steps keep the north slices on rows and M4 tracks
 NORTH_MARGIN  = 16.0        # return logic above the descriptor memory
 MEMORY_GAP    = 4.0         # between the stacked memories
@@ -83,19 +87,47 @@ def main(design_path, results):
         if gap < 12.0:
             raise SystemExit(f"{memory['name']} leaves only {gap:.2f} um beside it")
 
+    # The row channel between the slices stays plain outside the spine. Rows
+    # there took 4,700 repair buffers that then jammed the routes over the
+    # channel, so those rows are cut back to the spine.
+    channel_rows = (
+        "set block [ord::get_db_block]\n"
+        "set dbu [[ord::get_db_tech] getDbUnitsPerMicron]\n"
+        "foreach row [$block getRows] {\n"
+        "  set box [$row getBBox]\n"
+        f"  if {{[$box yMin] < round({fp.fmt(slice_h)} * $dbu) || [$box yMin] >= round({fp.fmt(north_y)} * $dbu)}} {{\n"
+        "    continue\n"
+        "  }\n"
+        "  set site [$row getSite]\n"
+        "  set name [$row getName]\n"
+        "  set orient [$row getOrient]\n"
+        "  set y [$box yMin]\n"
+        "  odb::dbRow_destroy $row\n"
+        f"  odb::dbRow_create $block $name $site [expr {{round({fp.fmt(spine_x)} * $dbu)}}] $y $orient HORIZONTAL \\\n"
+        f"    {round(SPINE_WIDTH / fp.SITE_WIDTH)} [$site getWidth]\n"
+        "}\n"
+    )
+
     with open(os.path.join(results, "2_1_macros.tcl"), "w") as out:
         out.writelines(lines)
         out.write(fp.fix_macros_tcl())
+        out.write(channel_rows)
 
     # Pins by edge and interface. The pass-through enters and leaves in the
     # south half, the hit and L2 ports in the north half beside the memories.
+    # Pins on the west and east edges are spread over their whole window,
+    # since their wires cross a slice on M6 and drop into the spine at its
+    # edge, where 600 L2 wires packed at two tracks a pin left the router
+    # with spacing faults. At two tracks a pin the pass-through inputs also
+    # came 10 ps over the slew limit across the slice, so both east groups
+    # take half the edge each, which gives every pin three tracks.
     ports = design["ports"]
     half = height / 2
     windows = {
         "west": [(r"hit_.*", half + 10.0, height - 5.0),
                  (r"bvh_out_.*", 5.0, half - 5.0)],
-        "east": [(r"l2_req_.*|l2_fill_.*", half - 5.0 - 40.0, height - 5.0),
-                 (r"bvh_in_.*", 5.0, half - 50.0)],
+        "east": [(r"l2_req_.*|l2_fill_.*", half + 5.0, height - 5.0),
+                 (r"bvh_in_.*", 5.0, half - 5.0)],
         "north": [(r"ret_.*", spine_x + 2.0, spine_x + SPINE_WIDTH - 2.0)],
         "south": [(r"cfg_.*|core_clk|reg_clk|core_rst_n|reg_rst_n|scan_.*",
                    spine_x + 2.0, spine_x + SPINE_WIDTH - 2.0)],
@@ -108,7 +140,8 @@ def main(design_path, results):
             offset, pitch = TRACK[layer]
             for pattern, low, high in groups:
                 names = fp.group_ports(ports, pattern)
-                for name, along in fp.place_group(names, low, high, offset, pitch, 2):
+                for name, along in fp.place_group(names, low, high, offset, pitch, 2,
+                                                  spread=edge in ("west", "east")):
                     placed_names.add(name)
                     if edge == "west":
                         x, y, w, h = PIN_DEPTH / 2, along, PIN_DEPTH, PIN_WIDTH[layer]

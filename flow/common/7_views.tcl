@@ -1,5 +1,5 @@
 # ============================================================================
-# 3_3_views.tcl  Abstract and timing view of a placed block, one corner
+# 7_views.tcl  Abstract and timing view of a routed block, one corner
 # ============================================================================
 
 source flow/common/read_views.tcl
@@ -8,7 +8,7 @@ set results $::env(RESULTS_DIR)
 set views   $results/views
 set corner  $::env(VIEW_CORNER)
 file mkdir $views
-read_db $results/3_2_place.odb
+read_db $results/6_final.odb
 
 # The timing model counts a port's driving cell into every arc, which would
 # make the block look slower to the top than it is. The views are written
@@ -22,10 +22,16 @@ foreach line [split [read $source_file] "\n"] {
 }
 close $source_file
 close $view_sdc
+
+set ::clock_tree_built 1
 read_sdc $views/$::env(DESIGN)_views.sdc
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/$::env(DESIGN)_$corner.spef
+read_spef $views/$::env(DESIGN)_$corner.spef
+
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $views/$::env(DESIGN)_$corner.lib
 
