@@ -211,3 +211,19 @@ FORCE:
 .PHONY: model
 model:
 	model/murphi/run.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level (outside CI)
+# ----------------------------------------------------------------------------
+
+# Every level is judged even when an earlier one fails. SIGNOFF OPEN exits 0,
+# so only a failing check or an unmet own target fails this target.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff: slice top
+	@status=0; \
+	signoff run signoff/tfu_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tfu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own_checks OWN_STAGE=6_final || status=1; \
+	exit $$status

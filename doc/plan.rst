@@ -855,3 +855,24 @@ B0 has a separate sign-off configuration with the same limits, its own targets
 and a frozen table naming the A0 database. Its netlist is proved equal to the
 frozen RTL. The before-and-after table of worst hold slack, worst transition
 and setup WNS for each level is part of the hand-off.
+
+11 RTL freeze
+=============
+
+The RTL is frozen from the commit that declares it in the README. The filter
+width is fixed at ``FILTER_CHANNELS`` = 2, and the outlines that the limits
+take are given in the following table.
+
+==========  ===========  ============  ==============
+Level       Width (um)   Height (um)   Area (um2)
+==========  ===========  ============  ==============
+tfu_slice   105.948      129.600       13,730.9
+tfu_top     291.924      263.520       76,927.8
+==========  ===========  ============  ==============
+
+The slice is wider than the 96 um of Section 7 because its cells took
+3,655 um2 at the first synthesis against the 3,000 um2 planned. The spine is
+80 um wide against the planned 60 um, sized from the top's cell area after the
+clock tree at 50% utilization. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in the run
+records.

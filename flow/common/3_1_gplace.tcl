@@ -70,8 +70,32 @@ while {[gets $chain_file line] >= 0} {
 close $chain_file
 
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+# A chain that enters a hardened block (the top's chains 0 to 7 through the
+# slices) starts its own flops behind the block's scan output of that chain.
+proc chain_start {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set out [$next findITerm "scan_out\[$chain\]"]
+    set net [$out getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$next getName]_scan_out_$chain"]
+      $out connect $net
+    }
+  }
+}
+
 dict for {chain names} $chains {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [chain_start $block $chain]
 
   foreach name $names {
     set inst [$block findInst $name]

@@ -29,8 +29,8 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/$::env(DESIGN)_$corner.spef
-read_spef $views/$::env(DESIGN)_$corner.spef
+write_spef $results/7_views_$corner.spef
+read_spef $results/7_views_$corner.spef
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $views/$::env(DESIGN)_$corner.lib
