@@ -53,3 +53,14 @@ Cells                       37,384        37,664
 
 The detailed route took 344 s against 60 s in run 010, in more rounds of
 repair on extracted wires.
+
+Sign-off's timing, electrical and clock checks on this layout passed but for
+the pending rows (setup +48.4 ps at SS, hold +2.0 ps at FF). Two builds of the
+top once ran in the same build folder at the same time, and the route of one
+came out with 67 shorts. A build of the top must therefore have the folder to
+itself. A clean rebuild gave the figures above again.
+
+4 Not checked
+=============
+
+DRC, LVS, IR drop and power were not run on either level.

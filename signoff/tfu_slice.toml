@@ -85,3 +85,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["dist_data[88]", "dist_data[89]", "dist_data[90]", "dist_data[91]", "dist_data[92]",
+          "dist_data[93]", "dist_data[94]", "dist_data[95]", "dist_data[96]", "dist_data[97]",
+          "dist_data[98]", "dist_data[99]", "dist_data[100]", "dist_data[119]", "dist_data[135]",
+          "dist_data[151]", "dist_data[152]", "dist_data[153]", "dist_data[154]", "dist_data[155]",
+          "dist_data[167]"]
+reason = "the LOD arithmetic ignores every sign bit, the distance's fraction bits 12:0 and the cosine's fraction bits 3:0"
