@@ -21,3 +21,4 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 011_top_final,2026-12-23,c2f90cd-dirty,tfu_top,6_final,15.5,0.0,3.0,0,0,5421.4,37664
 012_top_scan_slices,2026-12-23,0b2f008-dirty,tfu_top,5_2_drt,,,,0,43,,
 013_slice_signoff,2026-12-23,0b2f008-dirty,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
+014_top_signoff,2026-12-23,42b9477,tfu_top,signoff,48.4,0.0,0.7,0,1614,5421.4,37664

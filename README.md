@@ -8,36 +8,59 @@ GPU carries 40 units. The design is one top level, `tfu_top`, holding four
 copies of one hardened partition, `tfu_slice`, on ASAP7 at 1.067 GHz
 (0.937 ns at SS, 0.63 V, 100 C).
 
-![Placed top level: four slices and the spine](doc/images/tfu_top.png)
+![Routed top level: four slices and the spine](doc/images/tfu_top.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size with positive setup slack at SS. Clock trees, routing, GDS and the
-whole sign-off runs are the next work, and every open item stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. Both levels are routed and streamed to GDS.
+The slice's whole sign-off run ends in SIGNOFF PASS (run 013). The top's run
+fails on static IR drop (5.2% against 2%) and on three DRC rules, and
+passes every other check (run 014). The top's scan chains 0 to 7 do not yet
+pass through the slices. Every open item stands in `signoff/pending` with its
+figure and cause.
+
+**RTL freeze.** The RTL is frozen from this revision, with `FILTER_CHANNELS`
+at 2. From here on an RTL change needs a reason from a report, a review or a
+failing test, recorded in `runs/`. The outlines that join the limits are given
+in the following table.
+
+| Level       | Width (um) | Height (um) | Area (um2) |
+|-------------|------------|-------------|------------|
+| `tfu_slice` | 105.948    | 129.600     | 13,730.9   |
+| `tfu_top`   | 291.924    | 263.520     | 76,927.8   |
 
 The following table gives the targets against the measured results.
 
-| Target                            | Specification      | Measured                         | Run, commit               |
-|-----------------------------------|--------------------|----------------------------------|---------------------------|
-| Slice setup WNS, placed, SS       | >= -47 ps          | +40.2 ps (FILTER_CHANNELS 4)     | run 006, c3fd8fc          |
-| Top setup WNS, placed, SS         | >= -47 ps          | +16.6 ps                         | run 006, c3fd8fc          |
-| Slice cells, placed               | about 24,000       | 25,046 (FILTER_CHANNELS 2)       | run 004, c3fd8fc         |
-| Top own cells, synthesized        | about 13,000       | 17,776                           | run 001, c3fd8fc         |
-| Workload rate                     | >= 995 per 1000    | 1000 hits per 1000 cycles        | bench `workload`, e7ca38f |
-| Slice start utilization           | 52%                | 52.0%                            | own checks, 947f430       |
-| SLVT share, placed                | <= 25%             | slice 11.4%, top 19.1%           | own checks, 947f430       |
-| Hold, transition, skew, IR, DRC   | see the plan       | not measured before routing      |                           |
+| Target                               | Specification   | Measured                          | Run            |
+|--------------------------------------|-----------------|-----------------------------------|----------------|
+| Slice sign-off                       | SIGNOFF PASS    | SIGNOFF PASS, 27 checks           | 013, 910824d   |
+| Top sign-off                         | SIGNOFF PASS    | FAIL on ir and drc                | 014, 42b9477   |
+| Setup slack, SS, sign-off            | >= 0            | slice +35.8 ps, top +48.4 ps      | 013, 014       |
+| Hold slack, SS and FF, sign-off      | >= 0            | slice +4.5 ps, top +0.7 ps        | 013, 014       |
+| Static IR drop                       | slice 1%, top 2%| slice passes, top 5.2% (VDD)      | 013, 014       |
+| Router markers, overflow             | 0               | 0 and 0 at both levels            | 010, 011       |
+| Hold buffers, share of cell area     | slice 8%, top 10% | slice 4.47%, top 3.52%          | own checks, 6_final |
+| SLVT share of cells                  | <= 25%          | slice 8.9%, top 8.2%              | own checks, 6_final |
+| Clock skew per domain                | <= 100 ps       | 40.4 ps slice, 29.3 ps top alone; 147.8 ps flat without parasitics | 010, 011, own checks |
+| Workload rate                        | >= 995 per 1000 | 1000 hits per 1000 cycles         | 013, 014       |
+| Slice cells, synthesized             | about 24,000    | 22,248 (FILTER_CHANNELS 2)        | 013            |
+| Top own cells, synthesized           | about 13,000    | 19,010                            | 014            |
+| Line and branch coverage             | >= 90%          | slice 99.3% and 99.3%, top 99.5% and 99.3% | coverage, ffcfc73 |
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
+sign-off command and the project's own checks. It has not yet been run from a
+clean checkout; the figures above come from its steps run one by one on the
+build of commit 42b9477 and its successors.
 
 ## Using the repository
 
-| Command       | What it does                                                          |
-|---------------|-----------------------------------------------------------------------|
-| `make ci`     | The landing checks, as CI runs them (the test command)                |
-| `make`        | Synthesis and layout of both levels through placement                 |
-| `make model`  | The two protocol models (needs the Debian package `rumur`)            |
+| Command           | What it does                                                      |
+|-------------------|-------------------------------------------------------------------|
+| `make ci`         | The landing checks, as CI runs them (the test command)            |
+| `make`            | Synthesis and layout of both levels to GDS                        |
+| `make signoff`    | Layout, sign-off of both levels and the own checks (outside CI)   |
 | `make own_checks` | Scan flush, four-state reset, flat timing and layout targets      |
+| `make model`      | The two protocol models (needs the Debian package `rumur`)        |
 
 The build needs `FLOW_HOME` to name the installed flow that holds the ASAP7
 platform, and writes under `build/`. Sign-off is the installed `signoff`
