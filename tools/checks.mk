@@ -161,7 +161,9 @@ FLAT_MACRO_LIBS  = $(sort $(MACRO_LIBS_tfu_slice) $(filter-out $(SLICE_VIEWS)/%,
 FLAT_DIR         = $(OWN_DIR)/flat/$(OWN_STAGE)
 
 # Parasitics of a routed stage, one file a level and corner, when present.
-flat_spef = $(wildcard $(BUILD)/$(1)/$(OWN_STAGE)_$(2).spef)
+# ASAP7 has one set of RC rules, so a level's single SPEF serves every corner
+# where no per-corner file was written.
+flat_spef = $(or $(wildcard $(BUILD)/$(1)/$(OWN_STAGE)_$(2).spef),$(wildcard $(BUILD)/$(1)/$(OWN_STAGE).spef))
 
 # flat_run: mode, corner, slice netlist, top netlist, report prefix.
 define flat_run
