@@ -22,3 +22,4 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 012_top_scan_slices,2026-12-23,0b2f008-dirty,tfu_top,5_2_drt,,,,0,43,,
 013_slice_signoff,2026-12-23,0b2f008-dirty,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
 014_top_signoff,2026-12-23,42b9477,tfu_top,signoff,48.4,0.0,0.7,0,1614,5421.4,37664
+015_flat_timing,2026-12-23,0112765-dirty,unit flat,signoff,-10.0,-10.0,-5.7,,,,

@@ -9,24 +9,9 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design tfu_top
 
-# A constraint on an object that is missing is only a warning in the timer,
-# so any such warning stops the run.
-with_output_to_variable sdc_log {
-  read_sdc $::env(SDC_FILE)
-}
-puts -nonewline $sdc_log
-if {[regexp -all -line {not found|does nothing} $sdc_log] > 0} {
-  error "constraints of $::env(SDC_FILE) name objects that are missing"
-}
-
 # ----------------------------------------------------------------------------
-# Clocks and parasitics
+# Parasitics, constraints and clocks
 # ----------------------------------------------------------------------------
-
-set clock_tree [expr {$::env(CLOCK_TREE) eq "1"}]
-if {$clock_tree} {
-  set_propagated_clock [all_clocks]
-}
 
 set slices [get_cells -filter "ref_name == tfu_slice" *]
 if {[llength $slices] != 4} {
@@ -40,6 +25,34 @@ if {$::env(TOP_SPEF) ne ""} {
     read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
   }
   set parasitics spef
+}
+
+# Port budgets count from the mean clock arrival once the tree is built, so
+# the constraints are read with the tree flag set and on extracted wires.
+set clock_tree [expr {$::env(CLOCK_TREE) eq "1"}]
+set ::clock_tree_built $clock_tree
+
+# A constraint on an object that is missing is only a warning in the timer,
+# so any such warning stops the run.
+with_output_to_variable sdc_log {
+  read_sdc $::env(SDC_FILE)
+}
+puts -nonewline $sdc_log
+if {[regexp -all -line {not found|does nothing} $sdc_log] > 0} {
+  error "constraints of $::env(SDC_FILE) name objects that are missing"
+}
+
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
+}
+
+# The loads that the constraints set are timed right only after the
+# parasitics are read again.
+if {$parasitics eq "spef"} {
+  read_spef $::env(TOP_SPEF)
+  foreach slice $slices {
+    read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+  }
 }
 
 # ----------------------------------------------------------------------------
