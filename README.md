@@ -41,7 +41,8 @@ The following table gives the targets against the measured results.
 | Router markers, overflow             | 0               | 0 and 0 at both levels            | 010, 011       |
 | Hold buffers, share of cell area     | slice 8%, top 10% | slice 4.47%, top 3.52%          | own checks, 6_final |
 | SLVT share of cells                  | <= 25%          | slice 8.9%, top 8.2%              | own checks, 6_final |
-| Clock skew per domain                | <= 100 ps       | 40.4 ps slice, 29.3 ps top alone; 147.8 ps flat without parasitics | 010, 011, own checks |
+| Clock skew per domain                | <= 100 ps       | 40.4 ps slice, 29.3 ps top alone; 181.4 ps over the flat unit | 010, 011, 015 |
+| Flat timing of the unit, SS and FF   | >= 0            | setup -10.0 ps, hold -5.7 ps (port paths) | 015       |
 | Workload rate                        | >= 995 per 1000 | 1000 hits per 1000 cycles         | 013, 014       |
 | Slice cells, synthesized             | about 24,000    | 22,248 (FILTER_CHANNELS 2)        | 013            |
 | Top own cells, synthesized           | about 13,000    | 19,010                            | 014            |
