@@ -355,6 +355,10 @@ module tfu_top (
   // Slices
   // ==========================================================================
 
+  // Chains 0 to 7 of the top pass through chain k of every slice before the
+  // top's own core_clk flops, in the order slice 0, 1, 3, 2, which keeps the
+  // links between the slices' scan pins on the spine edges short. The top's
+  // own part of each chain is stitched in layout behind slice 2.
   logic [3:0][7:0] slice_scan_out;
 
   // Slice 0, north-west
@@ -362,7 +366,7 @@ module tfu_top (
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (scan_in[7:0]),
     .scan_out        (slice_scan_out[0]),
     .dist_valid      (dist_valid[0]),
     .dist_clear      (dist_clear),
@@ -385,7 +389,7 @@ module tfu_top (
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (slice_scan_out[0]),
     .scan_out        (slice_scan_out[1]),
     .dist_valid      (dist_valid[1]),
     .dist_clear      (dist_clear),
@@ -408,7 +412,7 @@ module tfu_top (
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (slice_scan_out[3]),
     .scan_out        (slice_scan_out[2]),
     .dist_valid      (dist_valid[2]),
     .dist_clear      (dist_clear),
@@ -431,7 +435,7 @@ module tfu_top (
     .core_clk        (core_clk),
     .core_rst_n      (slice_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (slice_scan_out[1]),
     .scan_out        (slice_scan_out[3]),
     .dist_valid      (dist_valid[3]),
     .dist_clear      (dist_clear),
