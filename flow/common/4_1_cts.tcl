@@ -24,14 +24,42 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would balance the memories with the registers. They are
 # taken off here and hung on an earlier branch once the tree stands.
+#
+# A hardened block goes the same way: its registers sit below a tree of its
+# own, so balancing its clock pin with the top's registers clocks them a whole
+# block latency late in flat timing (181 ps of spread, run 015). Its branch
+# arrives BLOCK_EARLY_PS ahead of the top's registers, the block's own mean
+# clock arrival at the slow corner.
+set early_by {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[regexp {^fake} [$master getName]]} {
+    dict set early_by [$master getName] $::env(MACRO_EARLY_PS)
+  } elseif {[info exists ::env(BLOCK_EARLY_PS)]} {
+    dict set early_by [$master getName] $::env(BLOCK_EARLY_PS)
+  }
+}
 set detached {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || ![regexp {^fake} [$master getName]]} {
+  if {![dict exists $early_by [$master getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # A block's abstract marks its clock pin as a signal; its Liberty view
+    # marks it as a clock.
+    set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+    if {!$clock_pin} {
+      set sta_pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set clock_pin [expr {[llength $sta_pin] == 1 && [get_property $sta_pin is_clock]}]
+    }
+    if {$clock_pin} {
       dict lappend detached [$inst getName] [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
@@ -99,19 +127,21 @@ proc pin_arrival {name} {
 }
 
 # Register clock mean, slow corner
-set register_times {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} {
-    continue
+proc register_arrival {} {
+  set register_times {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend register_times $value
+    }
   }
-  set value [get_property $pin arrival_max_rise]
-  if {[string is double -strict $value] && abs($value) < 1e6} {
-    lappend register_times $value
-  }
+  expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}
 }
-set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-set memory_target [expr {$register_mean - $::env(MACRO_EARLY_PS)}]
-puts [format "register clock arrival: mean %.1f ps, memory target %.1f ps" $register_mean $memory_target]
+set register_mean [register_arrival]
+puts [format "register clock arrival: mean %.1f ps" $register_mean]
 
 # The memories get a branch of their own from the clock port, beside the
 # register tree: a root buffer next to the tree's own and, for each group of
@@ -191,19 +221,29 @@ set index 0
 dict for {group members} $groups {
   set x [expr {round([tcl::mathop::+ {*}[lmap name $members {lindex [dict get $places $name] 0}]] / [llength $members])}]
   set y [expr {round([tcl::mathop::+ {*}[lmap name $members {lindex [dict get $places $name] 1}]] / [llength $members])}]
+  # A hardened block has one clock pin and needs its branch fast: relays
+  # every 100 um straight from the root and a leaf at the pin, with no launch
+  # or group buffer.
+  set is_block [expr {![regexp {^fake} [[[$block findInst [lindex $members 0]] getMaster] getName]]}]
 
-  set launch_buffer [odb::dbInst_create $block $launch_master memory_clock_launch_buffer_$index]
-  set launch_net    [odb::dbNet_create $block memory_clock_launch_$index]
-  $launch_net setSigType CLOCK
-  [$launch_buffer findITerm A] connect $root_net
-  [$launch_buffer findITerm Y] connect $launch_net
-  $launch_buffer setLocation {*}$root_place
-  $launch_buffer setPlacementStatus PLACED
+  if {$is_block} {
+    set launch_net $root_net
+  } else {
+    set launch_buffer [odb::dbInst_create $block $launch_master memory_clock_launch_buffer_$index]
+    set launch_net    [odb::dbNet_create $block memory_clock_launch_$index]
+    $launch_net setSigType CLOCK
+    [$launch_buffer findITerm A] connect $root_net
+    [$launch_buffer findITerm Y] connect $launch_net
+    $launch_buffer setLocation {*}$root_place
+    $launch_buffer setPlacementStatus PLACED
+    lappend branch_cells $launch_buffer
+  }
 
   # Relays every 60 um of the way keep the clock slew under its limit where
   # the wire has to run round the memories.
   lassign $root_place root_x root_y
-  set hops [expr {max(2, int(ceil((abs($x - $root_x) + abs($y - $root_y)) / (60.0 * $dbu))))}]
+  set hop_um [expr {$is_block ? 100.0 : 60.0}]
+  set hops [expr {max(2, int(ceil((abs($x - $root_x) + abs($y - $root_y)) / ($hop_um * $dbu))))}]
   set previous_net $launch_net
   set first_relay  ""
   for {set hop 1} {$hop < $hops} {incr hop} {
@@ -224,19 +264,23 @@ dict for {group members} $groups {
   }
   set relay_net $previous_net
 
-  set group_buffer [odb::dbInst_create $block $group_master memory_clock_group_buffer_$index]
-  set group_net    [odb::dbNet_create $block memory_clock_group_$index]
-  $group_net setSigType CLOCK
-  [$group_buffer findITerm A] connect $relay_net
-  [$group_buffer findITerm Y] connect $group_net
-  $group_buffer setLocation $x $y
-  $group_buffer setPlacementStatus PLACED
-  lappend branch_cells $launch_buffer $group_buffer
+  if {$is_block} {
+    set group_net $relay_net
+  } else {
+    set group_buffer [odb::dbInst_create $block $group_master memory_clock_group_buffer_$index]
+    set group_net    [odb::dbNet_create $block memory_clock_group_$index]
+    $group_net setSigType CLOCK
+    [$group_buffer findITerm A] connect $relay_net
+    [$group_buffer findITerm Y] connect $group_net
+    $group_buffer setLocation $x $y
+    $group_buffer setPlacementStatus PLACED
+    lappend branch_cells $group_buffer
+  }
   dict set group_cells $group $first_relay
 
   foreach inst_name $members {
     set pin_count   [llength [dict get $detached $inst_name]]
-    set leaf_master [$db findMaster [expr {$pin_count > 1 ? "BUFx16f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+    set leaf_master [$db findMaster [expr {$pin_count > 1 || $is_block ? "BUFx16f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
     set leaf   [odb::dbInst_create $block $leaf_master memory_clock_leaf_$index]
     set branch [odb::dbNet_create $block memory_clock_$index]
     $branch setSigType CLOCK
@@ -264,12 +308,45 @@ proc group_arrival {detached members} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Delay stages
+# A block's branch cannot arrive earlier than its relays allow. Where it
+# arrives later than BLOCK_EARLY_PS ahead of the registers, the register tree
+# is delayed at its root until the registers follow the latest block by that
+# much; the other branches are then delayed to their targets below.
 estimate_parasitics -placement
+set needed $register_mean
+dict for {group members} $groups {
+  set members_master [[[$block findInst [lindex $members 0]] getMaster] getName]
+  if {![regexp {^fake} $members_master]} {
+    set needed [expr {max($needed, [group_arrival $detached $members] + [dict get $early_by $members_master])}]
+  }
+}
+set root_stages 0
+while {$register_mean < $needed - 10.0 && $root_stages < 24} {
+  set root_input [$tree_root findITerm A]
+  insert_buffer -net [[$root_input getNet] getName] \
+    -load_pins [list "[$tree_root getName]/A"] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name register_clock_delay \
+    -location [list [expr {[lindex $root_place 0] / double($dbu)}] [expr {[lindex $root_place 1] / double($dbu)}]]
+  foreach iterm [[$root_input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend branch_cells [$iterm getInst]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set register_mean [register_arrival]
+  incr root_stages
+}
+puts [format "register clock arrival: mean %.1f ps after %d root delay stages, blocks need %.1f ps" \
+  $register_mean $root_stages $needed]
+
+# Delay stages
 dict for {group members} $groups {
   lassign [dict get $group_cells $group] relay_buffer relay_x relay_y
+  set members_master [[[$block findInst [lindex $members 0]] getMaster] getName]
+  set target [expr {$register_mean - [dict get $early_by $members_master]}]
   set stages 0
-  while {[group_arrival $detached $members] < $memory_target - 10.0 && $stages < 16} {
+  while {[group_arrival $detached $members] < $target - 10.0 && $stages < 16} {
     insert_buffer -net [[[$relay_buffer findITerm A] getNet] getName] \
       -load_pins [list "[$relay_buffer getName]/A"] -buffer_cell BUFx4_ASAP7_75t_L \
       -buffer_name memory_clock_delay \
@@ -283,18 +360,18 @@ dict for {group members} $groups {
     estimate_parasitics -placement
     incr stages
   }
-  puts [format "memory group %s: %.1f ps after %d delay stages" $group \
-    [group_arrival $detached $members] $stages]
+  puts [format "macro group %s: %.1f ps after %d delay stages, target %.1f ps" $group \
+    [group_arrival $detached $members] $stages $target]
 }
 
 # Branch report
 set branch_file [open $reports/4_1_memory_clocks.rpt w]
-puts $branch_file [format "%-40s %-6s %9s %9s" memory pin arrival early]
+puts $branch_file [format "%-40s %-8s %9s %9s" macro pin arrival early]
 dict for {inst_name pairs} $detached {
   foreach pair $pairs {
     set pin_name [[[lindex $pair 0] getMTerm] getName]
     set arrival [pin_arrival "$inst_name/$pin_name"]
-    puts $branch_file [format "%-40s %-6s %9.1f %9.1f" $inst_name $pin_name $arrival \
+    puts $branch_file [format "%-40s %-8s %9.1f %9.1f" $inst_name $pin_name $arrival \
       [expr {$register_mean - $arrival}]]
   }
 }
