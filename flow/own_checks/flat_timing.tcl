@@ -63,9 +63,16 @@ set report $::env(REPORT_PREFIX)
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report.setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report.hold.rpt
 
-# Skew of an ideal clock is the spread of unbuffered nets with no wires, so
-# it is left out until the layout has a tree. Uncertainty is taken off the
-# reported skew, so that the figure is the latency spread alone.
+# Skew is the spread of clock arrival over the registers of each clock in the
+# whole unit, the slices' included, at this corner: the latest arrival at a
+# register clock pin less the earliest. Memory clock pins stand apart, since
+# the memories are clocked early on purpose. Before the tree the clocks are
+# ideal, so skew is left out until the layout has one.
+#
+# The clock tree's own report_clock_skew is also written for reading; it
+# pairs launch and capture pins and counts clock gates' clock pins as
+# capture pins, so its figure is a clock gate's lead on its registers rather
+# than the spread between registers.
 set skews [dict create]
 if {$clock_tree} {
   foreach check {setup hold} {
@@ -75,22 +82,44 @@ if {$clock_tree} {
     set rpt [open $report.skew_$check.rpt w]
     puts $rpt $skew_text
     close $rpt
+  }
 
-    foreach line [split $skew_text "\n"] {
-      if {[regexp {^Clock (\S+)} $line -> clock]} {
-        set spread 0.0
+  set spread_rpt [open $report.spread.rpt w]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set count 0
+    set earliest ""
+    set latest ""
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      # The timer reads every level from Verilog and Liberty here, with no
+      # abstract, so memories are known by their cell names.
+      if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
       }
-      if {[regexp {^\s*(-?[0-9.]+) (source latency|target latency|CRPR)} $line -> value]} {
-        set spread [expr {$spread + $value}]
+      # Arrivals come in the constraints' unit, ps.
+      set value [get_property $pin arrival_max_rise]
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        continue
       }
-      if {[regexp { (setup|hold) skew} $line]} {
-        set spread [expr {abs($spread)}]
-        if {![dict exists $skews $clock] || $spread > [dict get $skews $clock]} {
-          dict set skews $clock $spread
-        }
+      incr count
+      if {$earliest eq "" || $value < [lindex $earliest 0]} {
+        set earliest [list $value [get_full_name $pin]]
+      }
+      if {$latest eq "" || $value > [lindex $latest 0]} {
+        set latest [list $value [get_full_name $pin]]
       }
     }
+    if {$count == 0} {
+      error "no register clock pin of $clock_name has an arrival"
+    }
+    set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    dict set skews $clock_name $spread
+    puts $spread_rpt [format "%-10s %6d registers  spread %6.1f ps" $clock_name $count $spread]
+    puts $spread_rpt [format "  earliest %7.1f ps  %s" [lindex $earliest 0] [lindex $earliest 1]]
+    puts $spread_rpt [format "  latest   %7.1f ps  %s" [lindex $latest 0] [lindex $latest 1]]
   }
+  close $spread_rpt
+  puts [exec cat $report.spread.rpt]
 }
 
 set figures [open $report.figures w]
