@@ -18,8 +18,9 @@ OWN_CLOCK_TREE  = $(if $(filter 1_% 2_% 3_%,$(OWN_STAGE)),0,1)
 
 OWN_STEPS := check_scan_slice check_scan_top check_scan_reject \
              check_reset check_reset_reject \
-             check_flat check_flat_reject \
-             check_targets_slice check_targets_top check_targets_reject
+             check_flat check_flat_reject check_skew_reject \
+             check_targets_slice check_targets_top check_targets_reject \
+             check_nested_boxes check_nested_boxes_reject
 
 .PHONY: own_checks $(OWN_STEPS)
 
@@ -202,6 +203,19 @@ check_flat_reject: $(SLICE_NETLIST) $(TOP_NETLIST)
 flat_missing_slice:
 	$(call flat_run,func,SS,$(SLICE_NETLIST),$(FLAT_DIR)/missing_slice.v,$(FLAT_DIR)/missing_slice)
 
+# A top netlist whose slice 0 is clocked through ten more buffers must fail
+# the skew target.
+check_skew_reject: SHELL := /bin/bash
+check_skew_reject: $(SLICE_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(FLAT_DIR)
+	$(PYTHON) $(OWN_SCRIPTS)/late_clock.py --netlist $(TOP_NETLIST) --module tfu_top --instance u_slice0 \
+	  --pin core_clk --cell BUFx2_ASAP7_75t_L --buffers 10 --out $(FLAT_DIR)/late_slice.v
+	$(call flat_run,func,SS,$(SLICE_NETLIST),$(FLAT_DIR)/late_slice.v,$(FLAT_DIR)/late_slice)
+	! $(PYTHON) $(OWN_SCRIPTS)/targets.py --level tfu_top --def $(BUILD)/tfu_top/$(OWN_STAGE).def \
+	  $(addprefix --lef ,$(TARGET_LEFS)) --spec doc/interface.rst \
+	  --flat-figures $(FLAT_DIR)/late_slice.figures > $(FLAT_DIR)/late_slice_targets.rpt
+	grep -E "^skew_core_clk .*FAIL" $(FLAT_DIR)/late_slice_targets.rpt
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -237,5 +251,43 @@ check_targets_reject:
 	! { $(call targets_run,tfu_slice,$(OWN_DIR)/tfu_slice/all_slvt.def,$(OWN_DIR)/tfu_slice/all_slvt_targets.rpt,\
 	  --start-def $(BUILD)/tfu_slice/2_1_floorplan.def); }
 	grep -E "^slvt_share .* FAIL$$" $(OWN_DIR)/tfu_slice/all_slvt_targets.rpt
+
+# ----------------------------------------------------------------------------
+# Top DRC markers at the slices' memory pins
+# ----------------------------------------------------------------------------
+
+# The top's sign-off draws only its own black boxes' pins, so the rules that
+# it fails on the slices' memory pins are judged here from its markers. It
+# needs a whole sign-off run of the top in $(BUILD)/signoff/tfu_top.
+NESTED_SIGNOFF = $(BUILD)/signoff/tfu_top
+NESTED_DIR     = $(OWN_DIR)/nested
+
+# nested_run: violations file, report.
+define nested_run
+	$(PYTHON) $(OWN_SCRIPTS)/nested_boxes.py --report $(NESTED_SIGNOFF)/report.json \
+	  --violations $(1) --top-def $(BUILD)/tfu_top/6_final.def \
+	  --block tfu_slice=$(BUILD)/tfu_slice/6_final.def --lef $(MACRO_LEFS_tfu_slice) | tee $(2); \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+check_nested_boxes: SHELL := /bin/bash
+check_nested_boxes:
+	@mkdir -p $(NESTED_DIR)
+	$(call nested_run,$(NESTED_SIGNOFF)/drc/violations.txt,$(NESTED_DIR)/nested_boxes.rpt)
+
+# The same markers moved 3 um east, off the pins, must fail.
+check_nested_boxes_reject: SHELL := /bin/bash
+check_nested_boxes_reject:
+	@mkdir -p $(NESTED_DIR)
+	awk '{ printf "%s %.4f %s %.4f %s\n", $$1, $$2 + 3, $$3, $$4 + 3, $$5 }' \
+	  $(NESTED_SIGNOFF)/drc/violations.txt > $(NESTED_DIR)/moved.txt
+	test -s $(NESTED_DIR)/moved.txt
+	! $(MAKE) --no-print-directory nested_moved
+	grep -E "^FAIL M4" $(NESTED_DIR)/moved.rpt
+
+.PHONY: nested_moved
+nested_moved: SHELL := /bin/bash
+nested_moved:
+	$(call nested_run,$(NESTED_DIR)/moved.txt,$(NESTED_DIR)/moved.rpt)
 
 endif

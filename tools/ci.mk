@@ -51,10 +51,10 @@ ci_cases:
 # ----------------------------------------------------------------------------
 
 ci_function_slice:
-	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tfu_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/tfu_slice
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tfu_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tfu_slice
 
 ci_function_top:
-	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tfu_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/tfu_top
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tfu_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tfu_top
 
 # ----------------------------------------------------------------------------
 # Constraints before routing
