@@ -149,7 +149,9 @@ asynchronous reset. Datapath registers have no reset.
 
 Each slice has eight chains on ``core_clk`` (``scan_in[7:0]``). The top has
 nine. Chains 0 to 7 run on ``core_clk`` and pass through the chain of the same
-number in each of the four slices. Chain 8 holds the ``reg_clk`` flops. No
+number in each of the four slices, in the order slice 0, 1, 3 and 2, which
+keeps the links between the slices' scan pins along the spine. The top's own
+flops of each chain follow slice 2. Chain 8 holds the ``reg_clk`` flops. No
 chain mixes clocks, and no chain ends on the first stage of a synchronizer.
 The chains are stitched by location after the first global placement, and
 ``scan_out`` is tied low until then.
@@ -646,7 +648,13 @@ pins are listed by edge in the Lilypad-TFU Integration Notes, Section 4.
 Slices route on M1 to M5. Their grid is M1 and M2 rails under the rows and
 vertical M5 straps, joined to the macros' M4 supply pins. The top routes
 signals to M7 and carries its grid on M8 and M9, joined to the slices' M5
-straps through via stacks. The static drop limit of 3% a rail is split
+straps through via stacks. The M8 straps are 0.7 um wide, because a stack
+from M5 lands on M6 as tall as the M8 strap is wide and M6 may be at most
+0.64 um tall. Over the slices they stand 3.72 um apart for each net, with a
+VSS and a VDD strap either side of the slice's middle row, where the drop
+analysis feeds each slice's current into its M5 pins. Over the spine they
+stand 7.44 um apart, which keeps M6 free for routing. The M9 straps are
+1.6 um wide and 5.2 um apart for each net. The static drop limit of 3% a rail is split
 between the levels because their drops add. The split is given in the
 following table.
 
@@ -701,6 +709,15 @@ budget of Section 8.4. The macro clock pins are instead taken on a branch that
 arrives about 30 ps (est.) earlier than their launching registers. The
 register-to-macro paths give that time up from their setup slack, and the
 macro-to-register paths, which start with 218 ps of clock-to-output, gain it.
+
+Each slice's registers sit below the slice's own tree, about 240 ps deep at
+SS. At the top the slices' clock pins therefore leave the register tree as
+well and are fed by a short branch of their own, with relays every 100 um,
+that arrives by that depth ahead of the top's registers. The top's register
+tree is delayed at its root until it trails the latest slice pin by the same
+amount. The slices' registers and the top's then arrive together in flat
+timing, where the spread of clock arrival over the unit's registers must stay
+under the 100 ps skew limit.
 
 8.4 Hold buffers and Vt mix
 ---------------------------
@@ -817,9 +834,9 @@ electrical limits, the layout, the power grid and static IR drop, DRC and LVS.
 Short scripts of the project cover a scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after
 reset, flat timing across the hierarchy, and the targets that the command does
-not measure (SLVT share, hold-buffer share, B0 move count). CI runs the lock, design and
-bench checks, the slice flow through global placement and an equivalence proof
-of its netlist on every landing.
+not measure (SLVT share, hold-buffer share, B0 move count). CI runs the lock, design,
+bench, coverage and mutants checks, the slice flow through global placement
+and an equivalence proof of its netlist on every landing.
 
 10 B0 ECO
 =========

@@ -13,11 +13,16 @@ copies of one hardened partition, `tfu_slice`, on ASAP7 at 1.067 GHz
 ## Status
 
 The design is **not signed off**. Both levels are routed and streamed to GDS.
-The slice's whole sign-off run ends in SIGNOFF PASS (run 013). The top's run
-fails on static IR drop (5.2% against 2%) and on three DRC rules, and
-passes every other check (run 014). The top's scan chains 0 to 7 do not yet
-pass through the slices. Every open item stands in `signoff/pending` with its
-figure and cause.
+The slice's whole sign-off run ends in SIGNOFF PASS (run 013). In the top's
+run (run 016) every check passes on its own figures but DRC, where two M4
+rules flag the slice's
+vias on the pins of the memories inside the slices. Those memories have no
+layout, and the sign-off command draws a black box's pins only where the box
+is placed in the top itself, so the rows stand as tool faults and the own
+check `nested_boxes` stands in for them: it places each slice memory's pins
+in the top and finds every marker on them. Flat timing of the whole unit
+misses by 12.8 ps of setup and 4.4 ps of hold on two port paths. Every open
+item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen from this revision, with `FILTER_CHANNELS`
 at 2. From here on an RTL change needs a reason from a report, a review or a
@@ -34,18 +39,19 @@ The following table gives the targets against the measured results.
 | Target                               | Specification   | Measured                          | Run            |
 |--------------------------------------|-----------------|-----------------------------------|----------------|
 | Slice sign-off                       | SIGNOFF PASS    | SIGNOFF PASS, 27 checks           | 013, 910824d   |
-| Top sign-off                         | SIGNOFF PASS    | FAIL on ir and drc                | 014, 42b9477   |
-| Setup slack, SS, sign-off            | >= 0            | slice +35.8 ps, top +48.4 ps      | 013, 014       |
-| Hold slack, SS and FF, sign-off      | >= 0            | slice +4.5 ps, top +0.7 ps        | 013, 014       |
-| Static IR drop                       | slice 1%, top 2%| slice passes, top 5.2% (VDD)      | 013, 014       |
-| Router markers, overflow             | 0               | 0 and 0 at both levels            | 010, 011       |
-| Hold buffers, share of cell area     | slice 8%, top 10% | slice 4.47%, top 3.52%          | own checks, 6_final |
-| SLVT share of cells                  | <= 25%          | slice 8.9%, top 8.2%              | own checks, 6_final |
-| Clock skew per domain                | <= 100 ps       | 40.4 ps slice, 29.3 ps top alone; 181.4 ps over the flat unit | 010, 011, 015 |
-| Flat timing of the unit, SS and FF   | >= 0            | setup -10.0 ps, hold -5.7 ps (port paths) | 015       |
-| Workload rate                        | >= 995 per 1000 | 1000 hits per 1000 cycles         | 013, 014       |
+| Top sign-off                         | SIGNOFF PASS    | FAIL on DRC (tool rows, nested memory pins) | 016            |
+| Setup slack, SS, sign-off            | >= 0            | slice +35.8 ps, top +39.5 ps      | 013, 016       |
+| Hold slack, SS and FF, sign-off      | >= 0            | slice +4.5 ps, top +2.0 ps        | 013, 016       |
+| Static IR drop                       | slice 1%, top 2%| slice 0.95%, top 1.73% (VDD)      | 013, 016       |
+| Router markers, overflow             | 0               | 0 and 0 at both levels            | 010, 016       |
+| Hold buffers, share of cell area     | slice 8%, top 10% | slice 4.47%, top 4.94%          | own checks, 016 |
+| SLVT share of cells                  | <= 25%          | slice 8.9%, top 9.8%              | own checks, 016 |
+| Clock skew per domain, flat unit     | <= 100 ps       | core_clk 61.4 ps SS, 45.6 ps FF; reg_clk 3.6 ps | own checks, 016 |
+| Flat timing of the unit, SS and FF   | >= 0            | setup -12.8 ps, hold -4.4 ps (port paths) | 016       |
+| Scan chains                          | 9, chains 0 to 7 through the slices | 39,362 of 39,362 flops, every chain flushed | own checks, 016 |
+| Workload rate                        | >= 995 per 1000 | 1000 hits per 1000 cycles         | 013, 016       |
 | Slice cells, synthesized             | about 24,000    | 22,248 (FILTER_CHANNELS 2)        | 013            |
-| Top own cells, synthesized           | about 13,000    | 19,010                            | 014            |
+| Top own cells, synthesized           | about 13,000    | 18,769                            | 016            |
 | Line and branch coverage             | >= 90%          | slice 99.3% and 99.3%, top 99.5% and 99.3% | coverage, ffcfc73 |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
