@@ -543,6 +543,11 @@ two cycles at the tag stage, the banks and the filter. At ``FILTER_CHANNELS``
 only units at their limit. The workload run must return at least 995 results
 per 1,000 cycles in its measured window.
 
+A bilinear hit whose footprint covers four cached tiles needs four lookups, so
+a slice's tag stage then runs at its capacity of one lookup per cycle. The
+tiles run must return at least 995 results per 1,000 cycles for such hits,
+with no L2 request.
+
 7 Floorplan
 ===========
 
