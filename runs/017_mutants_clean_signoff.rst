@@ -50,4 +50,37 @@ reset and only unread data differs.
 2 Clean sign-off
 ================
 
-To be filled from the run of ``make signoff`` on a clean checkout.
+``make signoff`` ran on a clean checkout of commit 5d78cb4, with the limits'
+lock in reach and 8 threads. It rebuilt both levels from the RTL to GDS, ran
+the whole sign-off of the slice and then of the top, and ran the own checks
+on the routed databases. The rebuilt layouts gave the same DRC markers, drop
+and slack as runs 013 and 016. The verdict lines were these:
+
+::
+
+  SIGNOFF PASS tfu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF OPEN tfu_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+  13 passed, 0 failed
+
+The top's open item is DRC, under its two tool rows (Section 3 of run 016).
+The following table gives the figures of the run.
+
+============================  ==================  ==================
+Figure                        Slice               Top
+============================  ==================  ==================
+Setup slack, SS               +35.8 ps            +39.5 ps
+Hold slack                    +4.5 ps             +2.0 ps
+Static IR drop, worst rail    0.95%               1.73%
+Mutants caught, all / control 29 of 30, 19 of 20  30 of 30, 20 of 20
+Line / branch coverage        99.3% / 99.3%       99.5% / 99.3%
+Synthesized cells             22,248              18,769
+Power, workload               69.1 mW             307.8 mW
+============================  ==================  ==================
+
+The own checks flushed all eight slice chains and all nine top chains, found
+no unknown control output after reset, measured 61.4 ps of core_clk spread
+over the flat unit at SS, passed every layout target and placed every top
+DRC marker of the two open rules on a nested memory's pins. Each of their
+rejects failed as it must. Flat timing reads 12.8 ps of setup and 4.4 ps of
+hold short on port paths, as in run 016; the check reports these figures and
+does not fail on them, and they stay in the pending list.

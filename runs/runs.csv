@@ -25,3 +25,5 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 015_flat_timing,2026-12-23,0112765-dirty,unit flat,signoff,-10.0,-10.0,-5.7,,,,
 016_top_grid_clock_scan,2026-12-23,e4f8925-dirty,tfu_top,signoff,39.5,0.0,2.0,0,1369,5440.8,38248
 016_top_grid_clock_scan,2026-12-23,e4f8925-dirty,unit flat,signoff,-12.8,-12.8,-4.4,,,,
+017_mutants_clean_signoff,2026-12-23,5d78cb4,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
+017_mutants_clean_signoff,2026-12-23,5d78cb4,tfu_top,signoff,39.5,0.0,2.0,0,1369,5440.8,38248
