@@ -7,7 +7,14 @@
 # back if it loses.
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 set route_args   [list -output_drc $::env(RESULTS_DIR)/reports/5_2_drc.rpt]
-repair_routed_timing -setup_margin 5 -hold_margin 3 \
+
+# Sign-off's extraction read the top's input hold paths about 4 ps worse than
+# this one, so a level may ask for more than the 3 ps that the slice keeps.
+set routed_hold_margin 3
+if {[info exists ::env(ROUTED_HOLD_MARGIN_PS)]} {
+  set routed_hold_margin $::env(ROUTED_HOLD_MARGIN_PS)
+}
+repair_routed_timing -setup_margin 5 -hold_margin $routed_hold_margin \
   -extract_args $extract_args -route_args $route_args
 
 # The scan enable is held by case analysis, so its tree is left out of the
