@@ -39,7 +39,7 @@ SDC_tfu_top           ?= constraints/tfu_top.sdc
 SYNTH_SDC_tfu_slice   ?= $(SDC_tfu_slice)
 SYNTH_SDC_tfu_top     ?= $(SDC_tfu_top)
 SDC_FILES_tfu_slice   ?= $(SDC_tfu_slice)
-SDC_FILES_tfu_top     ?= $(SDC_tfu_top) constraints/tfu_top_crossings.sdc
+SDC_FILES_tfu_top     ?= $(SDC_tfu_top) constraints/tfu_top_crossings.sdc constraints/tfu_top_flow.sdc
 
 SLICE_VIEWS           := $(BUILD)/tfu_slice/views
 VIEW_FILES_tfu_top    := $(SLICE_VIEWS)/tfu_slice.lef $(SLICE_VIEWS)/tfu_slice_SS.lib
@@ -58,10 +58,12 @@ MACRO_LEFS_tfu_top    := $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) \
 # ----------------------------------------------------------------------------
 
 # A stamp changes only when the content of its inputs does, so that a touched
-# but unchanged file rebuilds nothing.
+# but unchanged file rebuilds nothing. The optional second argument holds the
+# settings that the stages get, which count as inputs too.
 define stamp
 	@mkdir -p $(dir $@)
 	@md5sum $(1) > $@.new
+	$(if $(2),@echo '$(2)' | md5sum | sed 's/-$$/settings/' >> $@.new)
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -74,7 +76,7 @@ STAGE_SCRIPTS := $(wildcard flow/common/[0-9]_*)
 
 $(BUILD)/%/flow.inputs: FORCE
 	$(call stamp,$(filter-out %/image.tcl $(STAGE_SCRIPTS),$(wildcard flow/common/*.tcl flow/common/*.py flow/$*/*)) \
-	  $(wildcard tools/hooks/*.tcl) $(SDC_FILES_$*) $(VIEW_FILES_$*))
+	  $(wildcard tools/hooks/*.tcl) $(SDC_FILES_$*) $(VIEW_FILES_$*),$(STAGE_ENV_$*) $(ROUTE_ENV_$*))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -94,7 +96,8 @@ STAGE_ENV_tfu_top = DESIGN=tfu_top RESULTS_DIR=$(BUILD)/tfu_top \
   LIB_FILES="$(LIBS_SS)" MACRO_LIB_FILES="$(MACRO_LIBS_tfu_top)" \
   SDC_FILE=$(SDC_tfu_top) TAP_CELL=$(TAP_CELL) SCAN_FLOP=$(SCAN_FLOP) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" PYTHON=$(PYTHON) SIGNAL_LAYERS=M2-M7 \
-  SCAN_PLAN="core_clk:8 reg_clk:1" SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) PLACE_DENSITY=0.65
+  SCAN_PLAN="core_clk:8 reg_clk:1" SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) PLACE_DENSITY=0.65 \
+  FLOW_SDC_FILE=constraints/tfu_top_flow.sdc
 
 # From the clock tree on, each stage loads the fast corner beside the slow.
 ROUTE_ENV_tfu_slice = FAST_LIB_FILES="$(LIBS_FF)" \
@@ -102,10 +105,13 @@ ROUTE_ENV_tfu_slice = FAST_LIB_FILES="$(LIBS_FF)" \
   MACRO_EARLY_PS=60 SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 ROUTE_WNS_LIMIT_PS=30
 
 # The slices' clock pins lead the top's registers by the slice's own mean
-# clock arrival at the slow corner (239.8 ps at sign-off, run 013).
+# clock arrival at the slow corner (239.8 ps at sign-off, run 013). Sign-off
+# read the top's input hold paths about 4 ps worse than the routed repair, so
+# the top keeps 8 ps of hold there (run 018).
 ROUTE_ENV_tfu_top = FAST_LIB_FILES="$(LIBS_FF)" \
   FAST_MACRO_LIB_FILES="$(FAST_MACRO_LIBS_tfu_top)" CTS_MAX_SKEW=40 CLOCK_LAYERS=M4-M7 \
-  MACRO_EARLY_PS=60 BLOCK_EARLY_PS=240 SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 ROUTE_WNS_LIMIT_PS=30
+  MACRO_EARLY_PS=60 BLOCK_EARLY_PS=240 SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 ROUTE_WNS_LIMIT_PS=30 \
+  ROUTED_HOLD_MARGIN_PS=8
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.inputs
 	$(call run_synth,$*)
