@@ -757,6 +757,14 @@ Ports                                  Edge          Budget
 All ports in shift mode                              4.0 ns
 =====================================  ============  =========
 
+A budget counts from the register nearest the mean clock arrival. In flat
+timing of the whole unit that register lies in a slice, whose clock branch
+leaves the top's at the clock port, so an output path has no common clock
+path to give back its derate. The layout flow therefore closes the top's
+core_clk outputs 80 ps above and 50 ps below their budgets, which covers the
+73 ps of setup and 44 ps of hold that flat timing lost against the top's own.
+Sign-off reads the budgets as given.
+
 8.6 Slice port budgets
 ----------------------
 
