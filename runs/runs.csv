@@ -29,3 +29,5 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 017_mutants_clean_signoff,2026-12-23,5d78cb4,tfu_top,signoff,39.5,0.0,2.0,0,1369,5440.8,38248
 018_flat_port_margins,2026-12-23,50c0b24,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
 018_flat_port_margins,2026-12-23,50c0b24,unit flat,signoff,29.4,0.0,5.0,,,,
+019_clean_signoff,2026-12-23,a3afc99,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
+019_clean_signoff,2026-12-23,a3afc99,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308

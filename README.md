@@ -13,16 +13,15 @@ copies of one hardened partition, `tfu_slice`, on ASAP7 at 1.067 GHz
 ## Status
 
 The design is **not signed off**. Both levels are routed and streamed to GDS.
-The slice's whole sign-off run ends in SIGNOFF PASS (runs 013 and 017). In
-the top's run (runs 016 and 017) every check passes but DRC, where two M4
-rules flag the slice's vias on the pins of the memories inside the slices.
-Those memories have no layout, and the sign-off command draws a black box's
-pins only where the box is placed in the top itself, so the two rows stand as
-tool faults and the own check `nested_boxes` stands in for them: it places
-each slice memory's pins in the top and finds every marker on them. Flat
-timing of the whole unit misses by 12.8 ps of setup and 4.4 ps of hold on two
-port paths. Every open item stands in `signoff/pending` with its figure and
-cause.
+The slice's whole sign-off run ends in SIGNOFF PASS (run 019). In the top's
+run every check passes but DRC, where two M4 rules flag the slice's vias on
+the pins of the memories inside the slices. Those memories have no layout,
+and the sign-off command draws a black box's pins only where the box is placed
+in the top itself, so the two rows stand as tool faults and the own check
+`nested_boxes` stands in for them: it places each slice memory's pins in the
+top and finds every marker on them. Flat timing of the whole unit passes in
+both modes at SS and FF. Every open item stands in `signoff/pending` with its
+figure and cause.
 
 **RTL freeze.** The RTL is frozen from this revision, with `FILTER_CHANNELS`
 at 2. From here on an RTL change needs a reason from a report, a review or a
@@ -38,27 +37,27 @@ The following table gives the targets against the measured results.
 
 | Target                               | Specification   | Measured                          | Run            |
 |--------------------------------------|-----------------|-----------------------------------|----------------|
-| Slice sign-off                       | SIGNOFF PASS    | SIGNOFF PASS, 28 checks           | 017, 5d78cb4   |
-| Top sign-off                         | SIGNOFF PASS    | OPEN on DRC (tool rows, nested memory pins) | 017, 5d78cb4   |
-| Setup slack, SS, sign-off            | >= 0            | slice +35.8 ps, top +39.5 ps      | 013, 016       |
-| Hold slack, SS and FF, sign-off      | >= 0            | slice +4.5 ps, top +2.0 ps        | 013, 016       |
-| Static IR drop                       | slice 1%, top 2%| slice 0.95%, top 1.73% (VDD)      | 013, 016       |
-| Router markers, overflow             | 0               | 0 and 0 at both levels            | 010, 016       |
-| Hold buffers, share of cell area     | slice 8%, top 10% | slice 4.47%, top 4.94%          | own checks, 016 |
-| SLVT share of cells                  | <= 25%          | slice 8.9%, top 9.8%              | own checks, 016 |
-| Clock skew per domain, flat unit     | <= 100 ps       | core_clk 61.4 ps SS, 45.6 ps FF; reg_clk 3.6 ps | own checks, 016 |
-| Flat timing of the unit, SS and FF   | >= 0            | setup -12.8 ps, hold -4.4 ps (port paths) | 016       |
-| Scan chains                          | 9, chains 0 to 7 through the slices | 39,362 of 39,362 flops, every chain flushed | own checks, 016 |
-| Workload rate                        | >= 995 per 1000 | 1000 hits per 1000 cycles         | 013, 016       |
-| Slice cells, synthesized             | about 24,000    | 22,248 (FILTER_CHANNELS 2)        | 013            |
-| Top own cells, synthesized           | about 13,000    | 18,769                            | 016            |
-| Line and branch coverage             | >= 90%          | slice 99.3% and 99.3%, top 99.5% and 99.3% | 017, 5d78cb4   |
+| Slice sign-off                       | SIGNOFF PASS    | SIGNOFF PASS, 28 checks           | 019            |
+| Top sign-off                         | SIGNOFF PASS    | OPEN on DRC (tool rows, nested memory pins) | 019            |
+| Setup slack, SS, sign-off            | >= 0            | slice +35.8 ps, top +57.9 ps      | 019            |
+| Hold slack, SS and FF, sign-off      | >= 0            | slice +4.5 ps, top +4.2 ps        | 019            |
+| Static IR drop                       | slice 1%, top 2%| slice 0.95%, top 1.73% (VDD)      | 019            |
+| Router markers, overflow             | 0               | 0 and 0 at both levels            | 019            |
+| Hold buffers, share of cell area     | slice 8%, top 10% | slice 4.47%, top 5.81%          | own checks, 019 |
+| SLVT share of cells                  | <= 25%          | slice 8.9%, top 10.1%             | own checks, 019 |
+| Clock skew per domain, flat unit     | <= 100 ps       | core_clk 59.6 ps SS, 47.1 ps FF; reg_clk 3.1 ps | own checks, 019 |
+| Flat timing of the unit, SS and FF   | >= 0            | setup +29.4 ps, hold +5.0 ps      | own checks, 019 |
+| Scan chains                          | 9, chains 0 to 7 through the slices | 39,362 of 39,362 flops, every chain flushed | own checks, 019 |
+| Workload rate                        | >= 995 per 1000 | 1000 hits per 1000 cycles         | 019            |
+| Slice cells, synthesized             | about 24,000    | 22,248 (FILTER_CHANNELS 2)        | 019            |
+| Top own cells, synthesized           | about 13,000    | 18,769                            | 019            |
+| Line and branch coverage             | >= 90%          | slice 99.3% and 99.3%, top 99.5% and 99.3% | 019            |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 sign-off command and the project's own checks. On a clean checkout of commit
-5d78cb4 it gave SIGNOFF PASS for `tfu_slice` (28 checks), SIGNOFF OPEN for
+a3afc99 it gave SIGNOFF PASS for `tfu_slice` (28 checks), SIGNOFF OPEN for
 `tfu_top` (29 checks pass, DRC open under its two tool rows) and 13 of 13 own
-checks passed (run 017).
+checks passed (run 019).
 
 ## Using the repository
 
