@@ -110,6 +110,16 @@ has finished any access that the reset abandoned.
 Every port is registered inside the unit. The edge is the die edge where the
 port stands.
 
+The data outputs of a valid/ready port hold no reset. ``l2_req_addr`` and
+``l2_req_id`` are undefined while ``l2_req_valid`` is low, from reset on, and
+they may be unknown in simulation until the first request. The same holds
+for ``ret_data`` while ``ret_valid`` is low and for ``bvh_out_data`` while
+``bvh_out_valid`` is low. ``l2_req_valid``, ``ret_valid`` and ``hit_ready``
+are known from the fifth rising edge of ``core_clk`` with ``core_rst_n`` low,
+``cfg_ack`` from the third of ``reg_clk`` with ``reg_rst_n`` low (Section 2.2),
+and ``bvh_out_valid`` from the second edge after ``bvh_in_valid`` is known. The
+four-state reset simulation of both levels' netlists checks these outputs.
+
 =================  ====  =====  =========  ==============================================
 Port               Dir   Width  Edge       Description
 =================  ====  =====  =========  ==============================================
