@@ -1,0 +1,13 @@
+# ============================================================================
+# tfu_slice.sdc  B0 slice constraints, functional mode
+# ============================================================================
+
+source [file join [file dirname [info script]] .. tfu_slice.sdc]
+
+# ----------------------------------------------------------------------------
+# B0 stepping
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 110 [current_design]
+set_max_transition 60 -clock_path [all_clocks]
