@@ -1,0 +1,66 @@
+# ============================================================================
+# timing.mk  Routed timing of each level and the flat unit by limits
+# ============================================================================
+
+ifndef TFU_TIMING_RULES
+TFU_TIMING_RULES := 1
+
+TIMING_THREADS ?= 4
+TIMING_DIR      = $(BUILD)/timing/$(TIMING_PARASITICS)
+TIMING_MODES   := func shift
+TIMING_CORNERS := SS FF
+TIMING_PARTS   := slice top flat
+
+# Constraints by limits (base or b0), level and mode
+timing_sdc = constraints/$(if $(filter b0,$(1)),b0/)tfu_$(if $(filter flat,$(2)),top,$(2))$(if $(filter shift,$(3)),_shift).sdc
+
+# Database of a revision (a0 or b0) and level
+REVISION_DIR_a0 = $(BUILD)
+REVISION_DIR_b0 = $(BUILD)/b0
+revision_file = $(REVISION_DIR_$(1))/tfu_$(2)/$(3)
+
+# Parasitics come from the flow's extraction, or with TIMING_PARASITICS =
+# signoff from the sign-off run of that level, one file a corner.
+TIMING_PARASITICS ?= flow
+SIGNOFF_NAME_a0 = tfu_$(1)
+SIGNOFF_NAME_b0 = tfu_$(1)_b0
+timing_spef = $(if $(filter signoff,$(TIMING_PARASITICS)),$(BUILD)/signoff/$(call SIGNOFF_NAME_$(1),$(2))/parasitics/$(3).spef,$(call revision_file,$(1),$(2),6_final.spef))
+
+# timing_run: revision, limits, part, mode, corner, report prefix
+define timing_run
+	@mkdir -p $(dir $(6))
+	@echo "timing $(1) under $(2) limits: $(3) $(4) $(5)"
+	@$(if $(filter flat,$(3)),,$(STAGE_ENV_tfu_$(3))) \
+	LIB_FILES="$(LIBS_$(5))" \
+	MACRO_LIB_FILES="$(if $(filter flat,$(3)),$(FLAT_MACRO_LIBS),$(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_tfu_$(3))) $(if $(filter top,$(3)),$(REVISION_DIR_$(1))/tfu_slice/views/tfu_slice_$(5).lib))" \
+	MACRO_LEFS="$(if $(filter top,$(3)),$(filter-out $(SLICE_VIEWS)/%,$(MACRO_LEFS_tfu_top)) $(REVISION_DIR_$(1))/tfu_slice/views/tfu_slice.lef,$(MACRO_LEFS_tfu_slice))" \
+	DATABASE=$(call revision_file,$(1),$(3),6_final.odb) \
+	SPEF_FILE=$(call timing_spef,$(1),$(if $(filter flat,$(3)),top,$(3)),$(5)) \
+	SLICE_NETLIST=$(if $(filter flat,$(3)),$(call revision_file,$(1),slice,6_final.v)) \
+	TOP_NETLIST=$(call revision_file,$(1),top,6_final.v) \
+	SLICE_SPEF=$(call timing_spef,$(1),slice,$(5)) \
+	SDC_FILE=$(call timing_sdc,$(2),$(3),$(4)) MODE=$(4) CORNER=$(5) HOLD_LIMIT_PS=0 \
+	THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_PREFIX=$(6) \
+	$(PNR_EXE) -exit -no_splash -threads $(TIMING_THREADS) flow/eco/timing_report.tcl > $(6).log 2>&1 \
+	  || { tail -n 20 $(6).log; exit 1; }
+endef
+
+# TIMING_DIR/REVISION_LIMITS/PART_MODE_CORNER.figures, one session each
+timing_figures = $(foreach part,$(TIMING_PARTS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(1)_$(2)/$(part)_$(mode)_$(corner).figures)))
+
+$(TIMING_DIR)/%.figures: flow/eco/timing_report.tcl constraints/b0/tfu_slice.sdc constraints/b0/tfu_top.sdc FORCE
+	$(call timing_run,$(word 1,$(subst _, ,$(subst /, ,$*))),$(word 2,$(subst _, ,$(subst /, ,$*))),$(word 3,$(subst _, ,$(subst /, ,$*))),$(word 4,$(subst _, ,$(subst /, ,$*))),$(word 5,$(subst _, ,$(subst /, ,$*))),$(TIMING_DIR)/$*)
+
+# Figures and failing ends by class, for the revisions and limits named
+.PHONY: timing_a0_base timing_a0_b0
+timing_a0_base: $(call timing_figures,a0,base)
+	$(PYTHON) flow/eco/classify.py --title "A0 under the base limits, $(TIMING_PARASITICS) parasitics" \
+	  $(TIMING_DIR)/a0_base > $(TIMING_DIR)/a0_base.rst
+	@cat $(TIMING_DIR)/a0_base.rst
+
+timing_a0_b0: $(call timing_figures,a0,b0)
+	$(PYTHON) flow/eco/classify.py --title "A0 under the B0 limits, $(TIMING_PARASITICS) parasitics" \
+	  $(TIMING_DIR)/a0_b0 > $(TIMING_DIR)/a0_b0.rst
+	@cat $(TIMING_DIR)/a0_b0.rst
+
+endif
