@@ -211,6 +211,7 @@ FORCE:
 # Landing checks and the project's own checks
 -include tools/ci.mk
 -include tools/checks.mk
+-include tools/timing.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI; needs the rumur package)
