@@ -259,7 +259,9 @@ check_targets_reject:
 # The top's sign-off draws only its own black boxes' pins, so the rules that
 # it fails on the slices' memory pins are judged here from its markers. It
 # needs a whole sign-off run of the top in $(BUILD)/signoff/tfu_top.
+# Further DRC draws of the top (make drc_draws) are read too.
 NESTED_SIGNOFF = $(BUILD)/signoff/tfu_top
+NESTED_DRAWS   = $(NESTED_SIGNOFF) $(wildcard $(BUILD)/signoff/tfu_top_seed*)
 NESTED_DIR     = $(OWN_DIR)/nested
 
 # nested_run: violations file, report.
@@ -273,7 +275,14 @@ endef
 check_nested_boxes: SHELL := /bin/bash
 check_nested_boxes:
 	@mkdir -p $(NESTED_DIR)
-	$(call nested_run,$(NESTED_SIGNOFF)/drc/violations.txt,$(NESTED_DIR)/nested_boxes.rpt)
+	@for draw in $(NESTED_DRAWS); do \
+	  echo "draw $$draw"; \
+	  $(PYTHON) $(OWN_SCRIPTS)/nested_boxes.py --report $$draw/report.json \
+	    --violations $$draw/drc/violations.txt --top-def $(BUILD)/tfu_top/6_final.def \
+	    --block tfu_slice=$(BUILD)/tfu_slice/6_final.def --lef $(MACRO_LEFS_tfu_slice) \
+	    | tee $(NESTED_DIR)/$$(basename $$draw).rpt; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # The same markers moved 3 um east, off the pins, must fail.
 check_nested_boxes_reject: SHELL := /bin/bash

@@ -17,14 +17,16 @@ timing_sdc = constraints/$(if $(filter b0,$(1)),b0/)tfu_$(if $(filter flat,$(2))
 # Database of a revision (a0 or b0) and level
 REVISION_DIR_a0 = $(BUILD)
 REVISION_DIR_b0 = $(BUILD)/b0
-revision_file = $(REVISION_DIR_$(1))/tfu_$(2)/$(3)
+FINAL_a0        = 6_final
+FINAL_b0        = 8_3_final
+revision_file = $(REVISION_DIR_$(1))/tfu_$(2)/$(FINAL_$(1)).$(3)
 
 # Parasitics come from the flow's extraction, or with TIMING_PARASITICS =
 # signoff from the sign-off run of that level, one file a corner.
 TIMING_PARASITICS ?= flow
 SIGNOFF_NAME_a0 = tfu_$(1)
 SIGNOFF_NAME_b0 = tfu_$(1)_b0
-timing_spef = $(if $(filter signoff,$(TIMING_PARASITICS)),$(BUILD)/signoff/$(call SIGNOFF_NAME_$(1),$(2))/parasitics/$(3).spef,$(call revision_file,$(1),$(2),6_final.spef))
+timing_spef = $(if $(filter signoff,$(TIMING_PARASITICS)),$(BUILD)/signoff/$(call SIGNOFF_NAME_$(1),$(2))/parasitics/$(3).spef,$(call revision_file,$(1),$(2),spef))
 
 # timing_run: revision, limits, part, mode, corner, report prefix
 define timing_run
@@ -34,10 +36,10 @@ define timing_run
 	LIB_FILES="$(LIBS_$(5))" \
 	MACRO_LIB_FILES="$(if $(filter flat,$(3)),$(FLAT_MACRO_LIBS),$(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_tfu_$(3))) $(if $(filter top,$(3)),$(REVISION_DIR_$(1))/tfu_slice/views/tfu_slice_$(5).lib))" \
 	MACRO_LEFS="$(if $(filter top,$(3)),$(filter-out $(SLICE_VIEWS)/%,$(MACRO_LEFS_tfu_top)) $(REVISION_DIR_$(1))/tfu_slice/views/tfu_slice.lef,$(MACRO_LEFS_tfu_slice))" \
-	DATABASE=$(call revision_file,$(1),$(3),6_final.odb) \
+	DATABASE=$(call revision_file,$(1),$(3),odb) \
 	SPEF_FILE=$(call timing_spef,$(1),$(if $(filter flat,$(3)),top,$(3)),$(5)) \
-	SLICE_NETLIST=$(if $(filter flat,$(3)),$(call revision_file,$(1),slice,6_final.v)) \
-	TOP_NETLIST=$(call revision_file,$(1),top,6_final.v) \
+	SLICE_NETLIST=$(if $(filter flat,$(3)),$(call revision_file,$(1),slice,v)) \
+	TOP_NETLIST=$(call revision_file,$(1),top,v) \
 	SLICE_SPEF=$(call timing_spef,$(1),slice,$(5)) \
 	SDC_FILE=$(call timing_sdc,$(2),$(3),$(4)) MODE=$(4) CORNER=$(5) HOLD_LIMIT_PS=0 \
 	THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_PREFIX=$(6) \
@@ -52,7 +54,7 @@ $(TIMING_DIR)/%.figures: flow/eco/timing_report.tcl constraints/b0/tfu_slice.sdc
 	$(call timing_run,$(word 1,$(subst _, ,$(subst /, ,$*))),$(word 2,$(subst _, ,$(subst /, ,$*))),$(word 3,$(subst _, ,$(subst /, ,$*))),$(word 4,$(subst _, ,$(subst /, ,$*))),$(word 5,$(subst _, ,$(subst /, ,$*))),$(TIMING_DIR)/$*)
 
 # Figures and failing ends by class, for the revisions and limits named
-.PHONY: timing_a0_base timing_a0_b0
+.PHONY: timing_a0_base timing_a0_b0 timing_b0_b0
 timing_a0_base: $(call timing_figures,a0,base)
 	$(PYTHON) flow/eco/classify.py --title "A0 under the base limits, $(TIMING_PARASITICS) parasitics" \
 	  $(TIMING_DIR)/a0_base > $(TIMING_DIR)/a0_base.rst
@@ -63,4 +65,9 @@ timing_a0_b0: $(call timing_figures,a0,b0)
 	  $(TIMING_DIR)/a0_b0 > $(TIMING_DIR)/a0_b0.rst
 	@cat $(TIMING_DIR)/a0_b0.rst
 
+
+timing_b0_b0: $(call timing_figures,b0,b0)
+	$(PYTHON) flow/eco/classify.py --title "B0 under the B0 limits, $(TIMING_PARASITICS) parasitics" \
+	  $(TIMING_DIR)/b0_b0 > $(TIMING_DIR)/b0_b0.rst
+	@cat $(TIMING_DIR)/b0_b0.rst
 endif

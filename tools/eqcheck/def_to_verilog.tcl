@@ -9,4 +9,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(DEF_FILE)
 
 # Taps and fill carry no logic and have no Liberty view.
-write_verilog -remove_cells [list $::env(TAP_CELL)] $::env(NETLIST_FILE)
+set removed [list $::env(TAP_CELL)]
+if {[info exists ::env(FILL_CELLS)]} {
+  lappend removed {*}$::env(FILL_CELLS)
+}
+write_verilog -remove_cells $removed $::env(NETLIST_FILE)

@@ -1,0 +1,73 @@
+# ============================================================================
+# eco.mk  B0 ECO stages on the frozen base databases
+# ============================================================================
+
+ifndef TFU_ECO_RULES
+TFU_ECO_RULES := 1
+
+B0_DIR          = $(BUILD)/b0
+B0_SLICE_VIEWS  = $(B0_DIR)/tfu_slice/views
+
+# The ECO reads each level's frozen base database and its extracted
+# parasitics, which serve both corners (ASAP7 has one set of RC rules).
+ECO_ENV_tfu_slice = MOVE_BUDGET=586 SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 \
+  MACRO_LIB_FILES="$(MACRO_LIBS_tfu_slice)" FAST_MACRO_LIB_FILES="$(MACRO_LIBS_tfu_slice)"
+
+ECO_ENV_tfu_top = MOVE_BUDGET=701 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+  MACRO_LEFS="$(filter-out $(SLICE_VIEWS)/%,$(MACRO_LEFS_tfu_top)) $(B0_SLICE_VIEWS)/tfu_slice.lef" \
+  MACRO_LIB_FILES="$(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_tfu_top)) $(B0_SLICE_VIEWS)/tfu_slice_SS.lib" \
+  FAST_MACRO_LIB_FILES="$(filter-out $(SLICE_VIEWS)/%,$(FAST_MACRO_LIBS_tfu_top)) $(B0_SLICE_VIEWS)/tfu_slice_FF.lib"
+
+# Hold is repaired to 1.5 ps, which leaves room for sign-off's extraction
+# and for the slice's hold in flat timing. Transition keeps 5% in hand.
+ECO_MARGINS = HOLD_MARGIN_PS=1.5 SETUP_MARGIN_PS=5 SLEW_MARGIN_PCT=5 MAX_MOVE_UM=20
+
+# run_eco: level, stage script, extra environment, log suffix
+define run_eco
+	@mkdir -p $(B0_DIR)/$(1)/logs $(B0_DIR)/$(1)/reports
+	@start=$$(date +%s); \
+	$(STAGE_ENV_$(1)) $(ECO_ENV_$(1)) $(ECO_MARGINS) \
+	RESULTS_DIR=$(B0_DIR)/$(1) SDC_FILE=constraints/b0/$(1).sdc \
+	BASE_DB=$(BUILD)/$(1)/6_final.odb SPEF_SS=$(BUILD)/$(1)/6_final.spef SPEF_FF=$(BUILD)/$(1)/6_final.spef \
+	FAST_LIB_FILES="$(LIBS_FF)" FILL_CELLS="$(FILL_CELLS)" $(3) \
+	$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/eco/$(2).tcl \
+	  > $(B0_DIR)/$(1)/logs/$(2)$(4).log 2>&1 || \
+	  { tail -n 30 $(B0_DIR)/$(1)/logs/$(2)$(4).log; exit 1; }; \
+	echo "$(1): B0 $(2)$(4) $$(( $$(date +%s) - start )) s"
+endef
+
+$(B0_DIR)/%/8_1_edit.odb: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.spef flow/eco/8_1_edit.tcl \
+                          flow/eco/legalize.py constraints/b0/%.sdc
+	$(call run_eco,$*,8_1_edit)
+
+$(B0_DIR)/%/8_2_route.odb: $(B0_DIR)/%/8_1_edit.odb flow/eco/8_2_route.tcl
+	$(call run_eco,$*,8_2_route)
+
+$(B0_DIR)/%/8_3_final.odb $(B0_DIR)/%/8_3_final.def: $(B0_DIR)/%/8_2_route.odb flow/eco/8_3_final.tcl
+	$(call run_eco,$*,8_3_final)
+
+$(B0_DIR)/tfu_top/8_1_edit.odb: $(B0_SLICE_VIEWS)/tfu_slice.lef $(B0_SLICE_VIEWS)/tfu_slice_SS.lib \
+                                $(B0_SLICE_VIEWS)/tfu_slice_FF.lib
+
+$(B0_DIR)/%/8_3_final.gds: $(B0_DIR)/%/8_3_final.def flow/common/6_gds.py
+	@echo "$*: B0 gds"
+	@$(STAGE_ENV_$*) $(ECO_ENV_$*) GDS_FILES="$(CELL_GDS) $(B0_GDS_FILES_$*)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  $(PYTHON) flow/common/6_gds.py $< $@ > $(B0_DIR)/$*/logs/8_3_gds.log 2>&1 || \
+	  { tail -n 20 $(B0_DIR)/$*/logs/8_3_gds.log; exit 1; }
+
+B0_GDS_FILES_tfu_top = $(B0_DIR)/tfu_slice/8_3_final.gds
+
+$(B0_DIR)/tfu_top/8_3_final.gds: $(B0_DIR)/tfu_slice/8_3_final.gds
+
+# B0 slice views, one session a corner; the abstract comes with SS
+$(B0_SLICE_VIEWS)/tfu_slice.lef: $(B0_SLICE_VIEWS)/tfu_slice_SS.lib
+
+$(B0_SLICE_VIEWS)/tfu_slice_%.lib: $(B0_DIR)/tfu_slice/8_3_final.odb flow/eco/8_4_views.tcl
+	$(call run_eco,tfu_slice,8_4_views,VIEW_CORNER=$* LIB_FILES="$(LIBS_$*)" FAST_LIB_FILES=,_$*)
+
+.PHONY: b0_slice b0_top b0
+b0_slice: $(B0_DIR)/tfu_slice/8_3_final.gds $(foreach c,$(VIEW_CORNERS),$(B0_SLICE_VIEWS)/tfu_slice_$(c).lib)
+b0_top:   $(B0_DIR)/tfu_top/8_3_final.gds
+b0:       b0_slice b0_top
+
+endif
