@@ -212,6 +212,7 @@ FORCE:
 -include tools/ci.mk
 -include tools/checks.mk
 -include tools/timing.mk
+-include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI; needs the rumur package)
@@ -235,4 +236,28 @@ signoff: slice top
 	signoff run signoff/tfu_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/tfu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own_checks OWN_STAGE=6_final || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Further DRC draws (outside CI)
+# ----------------------------------------------------------------------------
+
+# The deck runs on a sample of a large die's windows. Each seed draws other
+# windows, into a folder of its own beside the whole run's. The summary
+# counts the distinct windows of all draws and the markers by rule.
+DRC_SEEDS ?= 2 3
+
+.PHONY: drc_draws
+drc_draws:
+	@status=0; \
+	for level in tfu_slice tfu_top; do \
+	  for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	      --out $(BUILD)/signoff/$${level}_seed$$seed || status=1; \
+	  done; \
+	  $(PYTHON) flow/records/drc_windows.py --def $(BUILD)/$$level/6_final.def \
+	    $(BUILD)/signoff/$$level/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$${level}_seed$(seed)/drc) \
+	    > $(BUILD)/signoff/$${level}_draws.txt || status=1; \
+	  cat $(BUILD)/signoff/$${level}_draws.txt; \
+	done; \
 	exit $$status

@@ -30,8 +30,10 @@ register stages of the top.
 
 The ports, formats, arithmetic and register map are given in the Lilypad-TFU
 Interface Specification. The main figures of the design are listed below.
-Figures marked *est.* are the plan's estimates and are replaced by the
-measured values of the first synthesis and placement.
+The specification estimated about 24,000 cells a slice, 13,000 for the top's
+own logic and 109,000 in the unit. The counts below are those of the base
+database (run 021). Synthesized cells match the estimate for the unit, and
+placement adds 41% (Section 7.6).
 
 =============================  ======================================
 Item                           Value
@@ -39,11 +41,11 @@ Item                           Value
 Kit and corner                 ASAP7, SS, 0.63 V, 100 C, 5% OCV
 Core clock                     1.067 GHz (0.937 ns)
 Levels                         ``tfu_top`` and four ``tfu_slice``
-Cells per slice                about 24,000 (est.)
-Cells of the top logic         about 13,000 (est.)
-Cells in the unit              about 109,000 (est.)
+Cells per slice                22,248 synthesized, 29,339 placed
+Cells of the top logic         18,769 synthesized, 35,055 placed
+Cells in the unit              107,761 synthesized, 152,411 placed
 Macros                         51 (12 per slice, 3 at the top)
-Die                            252 x 264 um
+Die                            291.924 x 263.520 um
 Sustained rate                 one trilinear hit per cycle in cached tiles
 =============================  ======================================
 
@@ -565,18 +567,22 @@ spine. The two rows are separated by a plain channel of 4.32 um (16 rows of
 -----------------
 
 The slice is sized from its content at 52% utilization, counting macros and
-cells together. The derivation is given in the following table.
+cells together. The cells are those of the first synthesis at two filter
+channels (run 004), and the height is fixed by the pin edge below. The
+derivation is given in the following table.
 
 =====================  =============  =============================================
-Item                   Area (um2)     Derivation
+Item                   Value          Derivation
 =====================  =============  =============================================
-Texel banks            2,809          8 x 8.36 x 42.0
-Tag arrays             204            2 x 6.08 x 16.8
-Queue arrays           468            2 x 8.36 x 28.0
-Macros                 3,481
-Cells                  3,000 (est.)   24,000 cells x 0.125 um2
-Core at 52%            12,464         (3,481 + 3,000) / 0.52
-Outline                12,480         96 x 130 um
+Texel banks            2,809 um2      8 x 8.36 x 42.0
+Tag arrays             204 um2        2 x 6.08 x 16.8
+Queue arrays           468 um2        2 x 8.36 x 28.0
+Macros                 3,481 um2
+Cells                  3,655 um2      22,260 cells of the first synthesis
+Core at 52%            13,725 um2     (3,481 + 3,655) / 0.52
+Height                 129.600 um     60 x 2.16, the common step of rows and M4
+Width                  105.948 um     13,725 / 129.6 = 105.900, up to 1,962 sites
+Outline                13,730.9 um2   105.948 x 129.600
 =====================  =============  =============================================
 
 The outline is taller than wide because of the pins. A slice can route only to
@@ -616,23 +622,29 @@ for its M4 pins and for hold buffers.
 7.4 Spine and die
 -----------------
 
-The spine holds the top's macros and cells. Its width is set by the widest
-macro with the clearance on both sides that lets the top reach the slice pins
-behind it. The die follows from the slices and the spine. The derivation is
-given in the following table.
+The spine holds the top's macros and cells at about 50% utilization over the
+die height. A first spine of 60 um, sized from the estimate of 2,800 um2 of
+top cells, overflowed global routing at the staging memories (run 008),
+because the top's cells after the clock tree took twice that. The die
+follows from the slices, the spine and the channel between the slice rows.
+The derivation is given in the following table.
 
 =====================  ================  ============================================
 Item                   Value             Derivation
 =====================  ================  ============================================
-Spine width            60 um             33.25 + 2 x 12 = 57.25, rounded up
 Spine macros           4,517 um2         16.72 x 84.0 + 2 x 33.25 x 46.8
-Spine cells            2,800 um2 (est.)  about 5,100 flops at 0.365 um2 as scan
-                                         flops (1,860) and their logic
-Spine utilization      46% (est.)        (4,517 + 2,800) / (60 x 264)
-Die width              252 um            96 + 60 + 96
-Die height             264 um            130 + 4 + 130
-Die area               66,528 um2
+Spine cells            5,600 um2         top cells after the clock tree, run 008
+Spine width at 50%     76.8 um           (4,517 + 5,600) / 0.5 / 263.52
+Spine width            80.028 um         1,482 sites, with room for the memories' halo
+Channel                4.320 um          16 rows, plain, between the slice rows
+Die width              291.924 um        105.948 + 80.028 + 105.948
+Die height             263.520 um        129.600 + 4.320 + 129.600
+Die area               76,927.8 um2
 =====================  ================  ============================================
+
+With the crosstalk repair off (run 020), the top's cells take 5,027 um2 after
+the clock tree, for which 72.4 um would do. The spine stays at 80 um, since
+the outline was frozen with the RTL.
 
 The descriptor RAM stands near the hit pins and the two staging RAMs near the
 fill pins. Each spine RAM stands on the spine's center line with at least
@@ -669,6 +681,39 @@ Level  Share         At 0.63 V     Macro power for IR analysis
 Slice  1.0%          6.3 mV        10.4 mW (8 x 1.0, 2 x 0.4, 2 x 0.8)
 Top    2.0%          12.6 mV       8.5 mW (2.5, 2 x 3.0)
 =====  ============  ============  ========================================
+
+7.6 Cell counts
+---------------
+
+Placed cells of the base database are counted by kind in the following
+table (run 020, well taps and fill left out). Synthesized logic is the
+netlist's cells that remain in the routed database, since repair removes a
+few. The other kinds are added by the layout.
+
+==========================  ==============  ==============
+Kind                        Slice           Top
+==========================  ==============  ==============
+Synthesized logic           21,727          18,559
+Port buffers                762             1,347
+Slew buffers                797             4,406
+Timing buffers              2,169           6,430
+Clock tree                  587             551
+Hold buffers                3,218           3,759
+Ties, scan outputs, other   79              3
+Placed                      29,339          35,055
+==========================  ==============  ==============
+
+Each kind serves a limit or a path. Sign-off wants a buffer at every input
+that switches, so each port has one. The top's slew and timing buffers sit
+on its long buses: the fill forwarding register drives each of 512 bits to
+pins of all four slices, about 340 um of wire a bit, and the distribution
+bus, the pass-through and the L2 fill inputs cross similar distances within
+their port budgets. Two thirds of the hold buffers of either level stand
+before scan flops' SI pins, where one flop feeds the next with no logic and
+the flow pads every hold end to 5 ps above the hold uncertainty. Most of the
+rest pad port inputs and the macros' input pins. The router's crosstalk
+repair, which no limit asks for, is off (run 020). It had added 4,253 cells
+at the top.
 
 8 Timing plan
 =============
@@ -728,14 +773,14 @@ under the 100 ps skew limit.
 ---------------------------
 
 Hold buffers are budgeted well under their limits so that B0 has room. The
-budgets are given in the following table.
+base database's figures are given in the following table (run 021).
 
-=====  ==================  =========  ===========================  =================
-Level  Cell area (est.)    Limit      Budget before the ECO         Room for B0
-=====  ==================  =========  ===========================  =================
-Slice  3,000 um2           8%         5%, 150 um2                  3%, 90 um2
-Top    2,800 um2           10%        7%, 196 um2                  3%, 84 um2
-=====  ==================  =========  ===========================  =================
+=====  ============  =========  ===========================  ==================
+Level  Cell area     Limit      Hold buffers at the base      Room for B0
+=====  ============  =========  ===========================  ==================
+Slice  4,875.5 um2   8%         4.45%, 217 um2               3.5%, 173 um2
+Top    5,170.4 um2   10%        4.51%, 240 um2               5.5%, 287 um2
+=====  ============  =========  ===========================  ==================
 
 Flops, clock gates and clock buffers are LVT. Other logic is LVT or RVT.
 SLVT is used only where repair needs it, up to 25% of the cells of each level.
@@ -863,7 +908,7 @@ RTL is unchanged. The limits of the ECO are given in the following table.
 ============================  ========================  ========================
 Limit                         Slice                     Top
 ============================  ========================  ========================
-Cells moved (2%)              480 (est.)                260 (est.)
+Cells moved (2%)              586 (of 29,339)           701 (of 35,055)
 Hold-buffer area              8% of cell area           10% of cell area
 SLVT share                    25% of cells              25% of cells
 Setup                         closed                    closed

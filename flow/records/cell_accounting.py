@@ -82,7 +82,9 @@ def kind_of(name, master, stage):
         return "tie cells"
     if master.startswith("FILLER"):
         return "fill"
-    if stage == "synthesis":
+    # The floorplan reads the netlist, and a few escaped flop names only match
+    # once it is in the database.
+    if stage in ("synthesis", "2_1_floorplan"):
         return "synthesized logic"
     for kind, pattern in KINDS:
         if re.search(pattern, name):

@@ -1,0 +1,67 @@
+# ============================================================================
+# 8_2_route.tcl  Incremental route of the nets that the B0 edits touched
+# ============================================================================
+
+source flow/common/read_views.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+read_db $results/8_1_edit.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source flow/common/read_constraints.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# ----------------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------------
+
+# Every signal net of a new, resized or moved cell loses its wires, since
+# its pins are new or stand elsewhere.
+set touched [dict create]
+set changed [lmap line [split [string trim [exec cat $results/8_1_cells.tsv]] "\n"] {lindex $line 0}]
+foreach line [split [exec cat $reports/8_1_legalize.rpt] "\n"] {
+  if {[lindex $line 0] in {moved shifted}} {
+    lappend changed [lindex $line 1]
+  }
+}
+foreach name $changed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 31 "changed cell $name is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+global_route -start_incremental
+set unwired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  } else {
+    incr unwired
+  }
+}
+puts "nets routed again: [dict size $touched], of which $unwired had no wires"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/8_2_drc.rpt -verbose 1
+set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/8_2_drc.rpt]]
+puts "router violations left: $drc_count"
+if {$drc_count > 0} {
+  utl::error FLW 32 "$drc_count router violations after the incremental route"
+}
+
+write_db $results/8_2_route.odb
