@@ -1,5 +1,5 @@
 # ============================================================================
-# long_nets.tcl  Layers of long port nets and crosstalk repair
+# long_nets.tcl  Upper layers for port nets that cross a block
 # ============================================================================
 
 # Pins on M6 stand on the die edge beyond a block, so their nets cross it on
@@ -20,13 +20,3 @@ if {[llength $long_nets] > 0} {
   set_net_routing -layers M6-M7 [get_nets $long_nets]
 }
 puts "port nets held to M6 and M7: [llength $long_nets]"
-
-# ----------------------------------------------------------------------------
-# Crosstalk cures
-# ----------------------------------------------------------------------------
-
-# Repair buffers nets into and over the slices and the memories against
-# crosstalk by default, which no limit of the specification asks for and the
-# sign-off timing does not analyze. It took 5,340 buffers at the top's global
-# route. The setting is kept in the database.
-set_signoff_parts -noise_cures 0
