@@ -17,10 +17,12 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF_SS)
 read_spef -corner fast $::env(SPEF_FF)
 
-# The base cells, by name and master
+# The base cells, by name, master and place
 set base_master [dict create]
+set base_place  [dict create]
 foreach inst [$block getInsts] {
   dict set base_master [$inst getName] [[$inst getMaster] getName]
+  dict set base_place  [$inst getName] [$inst getLocation]
 }
 
 proc report_state {file} {
@@ -32,9 +34,6 @@ proc report_state {file} {
   puts [exec cat $file]
 }
 
-# The scan enable's case analysis is lifted, so that shift paths are
-# repaired for hold as well.
-unset_case_analysis [get_ports scan_en]
 report_state $reports/8_1_before.rpt
 
 # ----------------------------------------------------------------------------
@@ -66,7 +65,13 @@ proc hold_delay_cells {block} {
   }
 }
 hold_delay_cells $block
+
+# The scan enable is held by case analysis, which the repair would leave
+# out, so its tree is judged with the case analysis lifted, as in the base
+# flow. The scan flops' SI checks stay timed under the case analysis.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+set_case_analysis 0 [get_ports scan_en]
 
 # Hold, with cells placed next to the endpoint. The delay cells are allowed
 # as in the base flow.
@@ -74,7 +79,9 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_cell_moves -skip_last_gasp \
   -skip_pin_swap -skip_gate_cloning -hold_missed_only -max_buffer_percent 10
 hold_delay_cells $block
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup, where the hold cells took too much
 if {[sta::worst_slack_cmd max] * 1e12 < $::env(SETUP_MARGIN_PS)} {
@@ -82,22 +89,22 @@ if {[sta::worst_slack_cmd max] * 1e12 < $::env(SETUP_MARGIN_PS)} {
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 }
 
-set_case_analysis 0 [get_ports scan_en]
 report_state $reports/8_1_after_edits.rpt
-unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Changed cells
 # ----------------------------------------------------------------------------
 
 set cells_file [open $results/8_1_cells.tsv w]
-set changes [dict create new 0 resized 0 swapped 0 removed 0]
+set changes [dict create new 0 resized 0 swapped 0 shifted 0 removed 0]
 set current [dict create]
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [$inst getMaster]
   dict set current $name 1
-  lassign [$inst getLocation] x y
+  # New cells aim at the place that the repair gave them, the others at
+  # their base place.
+  lassign [expr {[dict exists $base_place $name] ? [dict get $base_place $name] : [$inst getLocation]}] x y
   set target [format "%.4f %.4f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   if {![dict exists $base_master $name]} {
     dict incr changes new
@@ -109,7 +116,13 @@ foreach inst [$block getInsts] {
       puts $cells_file "$name resized $target"
     } else {
       dict incr changes swapped
+      if {[$inst getLocation] ne [dict get $base_place $name]} {
+        puts $cells_file "$name resized $target"
+      }
     }
+  } elseif {[$inst getLocation] ne [dict get $base_place $name]} {
+    dict incr changes shifted
+    puts $cells_file "$name resized $target"
   }
 }
 close $cells_file
@@ -120,7 +133,8 @@ dict for {name master} $base_master {
   }
 }
 puts "ECO cells: [dict get $changes new] new, [dict get $changes resized] resized,\
-  [dict get $changes swapped] swapped in place, [dict get $changes removed] removed"
+  [dict get $changes swapped] swapped, [dict get $changes shifted] shifted by repair,\
+  [dict get $changes removed] removed"
 if {[dict get $changes removed] > 0} {
   utl::error FLW 30 "the edits removed base cells"
 }

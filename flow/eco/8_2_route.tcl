@@ -57,9 +57,16 @@ global_route -end_incremental
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/8_2_drc.rpt -verbose 1
-set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/8_2_drc.rpt]]
-puts "router violations left: $drc_count"
+# A further call goes on from the wires of the last, which closes the few
+# knots that a crowded spot can leave.
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $reports/8_2_drc.rpt -verbose 1
+  set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/8_2_drc.rpt]]
+  puts "router violations left after call $call: $drc_count"
+  if {$drc_count == 0} {
+    break
+  }
+}
 if {$drc_count > 0} {
   utl::error FLW 32 "$drc_count router violations after the incremental route"
 }

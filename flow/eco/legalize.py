@@ -8,8 +8,9 @@
 usage: legalize.py --def EDITED.def --cells CELLS.tsv --lef LEF... \\
                    --budget N --max-um D --tcl OUT.tcl --report OUT.rpt
 
-CELLS.tsv lists the cells to place, one a line: name, kind (new or resized)
-and target x and y in um. Every other cell keeps its place. A cell goes to
+CELLS.tsv lists the cells to place, one a line: name, kind (new, or resized
+for a base cell that changed size or place) and target x and y in um, the
+base place of a base cell. Every other cell keeps its place. A cell goes to
 the nearest run of free or filler sites within D um of its target. Where no
 such run is in reach, one neighbour is moved into free sites of its row to
 make room, and counted. Fillers under a placed cell are removed, and the
@@ -295,8 +296,7 @@ def main():
             row.owner[site] = name
         x, y = row.x + first * row.step, row.y
         placed[name] = (x, y, row.orient)
-        cell = cells[name]
-        if kind == "resized" and (x, y) != (cell["x"], cell["y"]):
+        if kind == "resized" and (x, y) != (tx, ty):
             shifted_resized.append(name)
 
     orient = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}

@@ -14,7 +14,7 @@ import netlist  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_CELL = re.compile(r"^(BUF|HB)")
-INVERT_CELL = re.compile(r"^INV")
+INVERT_CELL = re.compile(r"^(INV|CKINVDC)")
 CLOCK_GATE = re.compile(r"^ICG")
 FLUSH_MARGIN = 256
 
