@@ -33,7 +33,7 @@ Interface Specification. The main figures of the design are listed below.
 The specification estimated about 24,000 cells a slice, 13,000 for the top's
 own logic and 109,000 in the unit. The counts below are those of the base
 database (run 021). Synthesized cells match the estimate for the unit, and
-placement adds 41% (Section 7.6).
+placement adds 45% (Section 7.6).
 
 =============================  ======================================
 Item                           Value
@@ -42,8 +42,8 @@ Kit and corner                 ASAP7, SS, 0.63 V, 100 C, 5% OCV
 Core clock                     1.067 GHz (0.937 ns)
 Levels                         ``tfu_top`` and four ``tfu_slice``
 Cells per slice                22,248 synthesized, 29,339 placed
-Cells of the top logic         18,769 synthesized, 35,055 placed
-Cells in the unit              107,761 synthesized, 152,411 placed
+Cells of the top logic         18,769 synthesized, 39,308 placed
+Cells in the unit              107,761 synthesized, 156,664 placed
 Macros                         51 (12 per slice, 3 at the top)
 Die                            291.924 x 263.520 um
 Sustained rate                 one trilinear hit per cycle in cached tiles
@@ -642,10 +642,6 @@ Die height             263.520 um        129.600 + 4.320 + 129.600
 Die area               76,927.8 um2
 =====================  ================  ============================================
 
-With the crosstalk repair off (run 020), the top's cells take 5,027 um2 after
-the clock tree, for which 72.4 um would do. The spine stays at 80 um, since
-the outline was frozen with the RTL.
-
 The descriptor RAM stands near the hit pins and the two staging RAMs near the
 fill pins. Each spine RAM stands on the spine's center line with at least
 12 um free on both sides. The three RAMs take 84 + 2 x 46.8 = 178 um of the
@@ -693,14 +689,14 @@ few. The other kinds are added by the layout.
 ==========================  ==============  ==============
 Kind                        Slice           Top
 ==========================  ==============  ==============
-Synthesized logic           21,727          18,559
-Port buffers                762             1,347
-Slew buffers                797             4,406
-Timing buffers              2,169           6,430
-Clock tree                  587             551
-Hold buffers                3,218           3,759
-Ties, scan outputs, other   79              3
-Placed                      29,339          35,055
+Synthesized logic           21,727          18,738
+Port buffers                762             1,335
+Slew buffers                797             11,868
+Timing buffers              2,169           3,208
+Clock tree                  587             562
+Hold buffers                3,218           3,545
+Ties, scan outputs, other   79              52
+Placed                      29,339          39,308
 ==========================  ==============  ==============
 
 Each kind serves a limit or a path. Sign-off wants a buffer at every input
@@ -708,12 +704,15 @@ that switches, so each port has one. The top's slew and timing buffers sit
 on its long buses: the fill forwarding register drives each of 512 bits to
 pins of all four slices, about 340 um of wire a bit, and the distribution
 bus, the pass-through and the L2 fill inputs cross similar distances within
-their port budgets. Two thirds of the hold buffers of either level stand
-before scan flops' SI pins, where one flop feeds the next with no logic and
-the flow pads every hold end to 5 ps above the hold uncertainty. Most of the
-rest pad port inputs and the macros' input pins. The router's crosstalk
-repair, which no limit asks for, is off (run 020). It had added 4,253 cells
-at the top.
+their port budgets. About 8,200 of the top's slew buffers are the router's
+crosstalk cures on nets into and over the slices. No limit asks for the
+cures, but they also keep the port wires over the slices apart, and without
+them sign-off read 155 ps of slew at four port inputs, whose wires couple
+to their neighbours along the whole slice width (run 020). Two thirds of
+the hold buffers of either level stand before scan flops' SI pins, where
+one flop feeds the next with no logic and the flow pads every hold end to
+5 ps above the hold uncertainty. Most of the rest pad port inputs and the
+macros' input pins.
 
 8 Timing plan
 =============
@@ -778,8 +777,8 @@ base database's figures are given in the following table (run 021).
 =====  ============  =========  ===========================  ==================
 Level  Cell area     Limit      Hold buffers at the base      Room for B0
 =====  ============  =========  ===========================  ==================
-Slice  4,875.5 um2   8%         4.45%, 217 um2               3.5%, 173 um2
-Top    5,170.4 um2   10%        4.51%, 240 um2               5.5%, 287 um2
+Slice  4,875.5 um2   8%         4.47%                        3.53%
+Top    5,568.6 um2   10%        5.81%                        4.19%
 =====  ============  =========  ===========================  ==================
 
 Flops, clock gates and clock buffers are LVT. Other logic is LVT or RVT.
@@ -908,7 +907,7 @@ RTL is unchanged. The limits of the ECO are given in the following table.
 ============================  ========================  ========================
 Limit                         Slice                     Top
 ============================  ========================  ========================
-Cells moved (2%)              586 (of 29,339)           701 (of 35,055)
+Cells moved (2%)              586 (of 29,339)           786 (of 39,308)
 Hold-buffer area              8% of cell area           10% of cell area
 SLVT share                    25% of cells              25% of cells
 Setup                         closed                    closed
@@ -951,3 +950,14 @@ The slice is wider than the 96 um of Section 7 because its cells took
 clock tree at 50% utilization. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and is recorded in the run
 records.
+
+12 Base freeze
+==============
+
+The base (A0) database is frozen at the commit that the README names, where
+a clean-checkout sign-off of both levels left only the top's two DRC tool
+rows open (run 021). From there on the base RTL, flow, constraints,
+floorplan, pins, macros and clock tree stay as they are, so that the build
+gives the same base database, and B0 is a script on it (Section 10). A
+change to them needs a reason from a report or a failing test, recorded in
+the run records.

@@ -90,21 +90,50 @@ and M5, and neither route closed. Turning the cures off (C) removed 4,253
 cells and 398 um2 of cell area, and the flow's setup slack grew by 19 ps
 because the buses lost their extra buffer stages. The slice's routed DEF of
 trial C is identical to that of run 019, so the setting changes nothing in
-the slice. The hook ``tools/hooks/long_nets.tcl`` now sets it for both
-levels.
+the slice. The hook ``tools/hooks/long_nets.tcl`` set it for both levels
+until the sign-off of section 4.
 
 Trial C also moved the slices' clock branches: they arrive between 175.8
 and 201.6 ps against 198.6 to 214.8 ps before, because one delay stage of
 the branch balancing is 17 to 28 ps. Flat timing of trial C read a core_clk
-spread of 86.2 ps at SS (59.6 ps in run 019), with setup +26.7 ps and hold
-+5.0 ps at FF. The spread is within the 100 ps limit, and the balancing was
-left as it is.
+spread of 86.2 ps at SS (59.6 ps in run 019).
 
-4 Base accounting
+4 Trial C at sign-off
+=====================
+
+A clean-checkout ``make signoff`` of trial C (commit 25f41c4) gave SIGNOFF
+PASS for the slice and failed the top's electrical check:
+
+::
+
+  fail slew/func/SS: 4 pins over; worst input1160/A 0.1549 ns (at most 0.15), input504/A 0.1517 ns (at most 0.15)
+
+Run 019 read 129.8 ps at worst there. The four pins are input buffers in
+the spine whose nets come 108 um across an east slice on M6 from their pins.
+Their length and buffers are the same in both layouts. In sign-off's
+parasitics, 24.5 of the 27.5 fF of ``l2_fill_data[40]`` is coupling to the
+two neighbouring wires over their whole length. Besides buffers, the cures
+keep wires over the slices apart, which sign-off's extraction rewards, and
+the flow's own extraction read 125 ps on the same nets. The own scan check
+of that run also failed on two chains that ran through a clock inverter
+that timing repair had used as a data inverter. The trace now takes
+``CKINVDC`` cells as inverters; the shift simulation had flushed both
+chains.
+
+Two more trials followed. A rule of double spacing on the port nets over
+the slices, with the cures off, left 1,166 limit faults and -44.6 ps at
+global route. The cures off at placement and on from global route gave
+40,960 placed cells and +11.0 ps of flow setup slack, more cells than run
+019.
+
+The cures are therefore on again at both levels, and the base is the
+layout of run 019. The clean-checkout run 021 rebuilt it with DEFs equal
+byte for byte to those of run 019.
+
+5 Base accounting
 =================
 
-The clean-checkout build of run 021 is identical to trial C. Its accounting
-is given below for the top and the slice.
+The base accounting is given below for the top and the slice.
 
 ::
 
@@ -113,23 +142,23 @@ is given below for the top and the slice.
   ==================== ============== ============== ============== ============== ============== ============== ============== ============== ============== ==============
   kind                 synthesis      floorplan      pdn            scan           gplace         place          cts            grt            drt            total         
   ==================== ============== ============== ============== ============== ============== ============== ============== ============== ============== ==============
-  synthesized logic    18559 / 3116                                                                                                                           18559 / 3116  
+  synthesized logic    18738 / 3130                                                                                                                           18738 / 3130  
   well taps                                          4090 / 119                                                                                               4090 / 119    
-  scan outputs                                                                     2 / 0                                                                      2 / 0         
-  port buffers                                                                                    1347 / 174                                                  1347 / 174    
-  slew buffers                                                                                    3775 / 462     3 / 0          621 / 145      7 / 1          4406 / 608    
-  long-wire buffers                                                                                                             1 / 0                         1 / 0         
-  timing buffers                                                                                  5444 / 377     808 / 69       178 / 17                      6430 / 462    
-  clock tree                                                                                                     551 / 98                                     551 / 98      
-  hold buffers                                                                                                   2913 / 190     758 / 45       88 / 5         3759 / 240    
-  resized (area)                                                    7590 / +553                   2472 / +43     4703 / -103    1960 / -18     53 / -1        16778 / +474  
-  all                  18559 / 3116   0 / 0          4090 / 119     0 / 553        2 / 0          10566 / 1057   4275 / 253     1558 / 188     95 / 5         39145 / 5292  
+  scan outputs                                                                     8 / 1                                                                      8 / 1         
+  port buffers                                                                                    1335 / 99                                                   1335 / 99     
+  slew buffers                                                                                    6638 / 751     3 / 0          5222 / 520     5 / 0          11868 / 1271  
+  long-wire buffers                                                                               15 / 1         19 / 1         9 / 1          1 / 0          44 / 4        
+  timing buffers                                                                                  2711 / 247     319 / 36       178 / 12                      3208 / 295    
+  clock tree                                                                                                     562 / 96                                     562 / 96      
+  hold buffers                                                                                                   2615 / 168     798 / 47       132 / 8        3545 / 222    
+  resized (area)                                                    7590 / +553                   1824 / +19     4820 / -29     6414 / -94     123 / -0       20771 / +449  
+  all                  18738 / 3130   0 / 0          4090 / 119     0 / 553        8 / 1          10699 / 1117   3518 / 273     6207 / 486     138 / 8        43398 / 5686  
   ==================== ============== ============== ============== ============== ============== ============== ============== ============== ============== ==============
   
   Synthesized: 18769 cells, 3132.4 um2.
-  Placed without taps and fill: 35055 cells.
-  Synthesized cells kept: 18566; sizing grew their area from 3116.3 to 3715.4 um2.
-  Cells removed by stage: gplace 9, place 100, cts 840, grt 276.
+  Placed without taps and fill: 39308 cells.
+  Synthesized cells kept: 18745; sizing grew their area from 3129.9 to 3702.2 um2.
+  Cells removed by stage: gplace 9, place 18, cts 163, grt 104.
 
 ::
 
@@ -157,37 +186,38 @@ is given below for the top and the slice.
   Synthesized cells kept: 21730; sizing grew their area from 3599.9 to 4195.3 um2.
   Cells removed by stage: gplace 8, place 500, cts 123.
 
-5 Kinds that stay
+6 Kinds that stay
 =================
 
-Placed cells are now 4 x 29,339 + 35,055 = 152,411. The kinds that stay are
-needed for these reasons.
+Placed cells are 4 x 29,339 + 39,308 = 156,664. The kinds stay for these
+reasons.
 
 - Scan flops. The scan swap grows the flops' area by 553 um2 at the top and
   579 um2 in a slice. Full scan is a requirement.
 - Port buffers. The sign-off's electrical check wants a buffer at each input
-  that switches: 762 a slice and 1,347 at the top.
-- Slew and timing buffers at the top. The fill forwarding register drives
-  each of its 512 bits to pins of four slices, about 340 um of wire a bit
-  across the 80 um spine, within the slices' 300 ps input budget. The
-  distribution bus, the pass-through and the L2 fill inputs, whose wires
-  cross a slice on M6 before they reach the spine, cover similar distances.
-  A trace of the top's 10,836 slew and timing buffers to their first driver
-  puts about 2,560 on the fill forwarding register (five a bit), 1,690 on the
-  pass-through, 1,430 on the distribution register, 840 on the L2 fill
-  inputs and 620 on the scan enable. The rest were not traced further.
+  that switches: 762 a slice and 1,335 at the top.
+- Slew buffers at the top, 11,868. About 5,340 come from the crosstalk cures
+  at global route and about 2,900 at placement (trial C), on the nets into
+  and over the slices. The cures also space the wires over the slices, which
+  holds the port inputs' slew under the limit at sign-off (section 4). The
+  rest are on the long buses: the fill forwarding register drives each of
+  its 512 bits to pins of four slices, about 340 um of wire a bit across the
+  80 um spine, and the distribution bus, the pass-through and the L2 fill
+  inputs cover similar distances.
+- Timing buffers, 3,208 at the top and 2,169 in a slice, on the same buses
+  and the slices' port paths within their 300 ps budgets.
 - Hold buffers. In the slice, 2,058 of the 3,218 hold buffers stand before a
   scan flop's SI pin and 1,064 before a D pin. Scan shift paths from one
   flop to the next have almost no logic, and the flow pads every hold end to
   5 ps above the hold uncertainty, which sign-off's extraction reads about
-  0.5 ps lower. At the top, 2,055 of 3,759 stand before SI pins. Hold
-  buffers are 4.5% of cell area at both levels.
-- Clock tree. 587 cells a slice and 551 at the top, with the memories' early
+  0.5 ps lower.
+- Clock tree. 587 cells a slice and 562 at the top, with the memories' early
   branch and the slices' own branch.
 
-6 Not done
+7 Not done
 ==========
 
 The slice's slew and timing buffers (2,966) were not traced one by one. The
 hold margin of 5 ps in the flow was not lowered, since sign-off's hold slack
-is 4.5 ps at the slice with it.
+is 4.5 ps at the slice with it. No trial kept the cures' spacing of the
+wires over the slices without their buffers.

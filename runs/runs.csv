@@ -31,3 +31,7 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 018_flat_port_margins,2026-12-23,50c0b24,unit flat,signoff,29.4,0.0,5.0,,,,
 019_clean_signoff,2026-12-23,a3afc99,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
 019_clean_signoff,2026-12-23,a3afc99,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
+021_base_freeze,2026-12-23,a00b2e2,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
+021_base_freeze,2026-12-23,a00b2e2,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
+021_base_freeze,2026-12-23,a00b2e2,unit flat,signoff,29.4,0.0,5.0,,,,
+020_cell_accounting,2026-12-23,25f41c4,tfu_top,signoff,,,,0,,5170.4,35055

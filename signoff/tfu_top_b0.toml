@@ -38,10 +38,10 @@ start  = "build/tfu_top/6_final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "B0 is an ECO on the frozen base database: cells are added, resized or swapped to another threshold voltage, and up to 2% of the placed cells may move"
 
-# 2% of the 35,055 placed standard cells of the base database
+# 2% of the 39,308 placed standard cells of the base database
 [[goal]]
 figure = "cells_moved"
-max    = 701
+max    = 786
 
 # ----------------------------------------------------------------------------
 # Slice

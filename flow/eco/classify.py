@@ -131,6 +131,7 @@ def table(heads, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--title", default="Routed timing")
+    parser.add_argument("--hold-limit", default="0", help="the slack under which hold ends were listed, ps")
     parser.add_argument("folder")
     args = parser.parse_args()
 
@@ -151,8 +152,8 @@ def main():
     print(args.title)
     print("=" * len(args.title))
     print()
-    print("Worst figures of each part, mode and corner (ps). A hold end fails "
-          "under 0 ps; the transition is the pin nearest its limit.")
+    print("Worst figures of each part, mode and corner (ps). Hold ends are counted "
+          f"under {args.hold_limit} ps; the transition is the pin nearest its limit.")
     print()
     rows = []
     for part, mode, corner, figures, holds, slews in runs:
@@ -160,11 +161,11 @@ def main():
         transition = f"{worst[2]} / {worst[1]}" if len(worst) >= 4 else "-"
         rows.append([part, mode, corner, figures["wns_ps"], figures["hold_ps"], len(holds),
                      transition, len(slews)])
-    print(table(["part", "mode", "corner", "setup WNS", "worst hold", "hold ends < 0",
+    print(table(["part", "mode", "corner", "setup WNS", "worst hold", f"hold ends < {args.hold_limit}",
                  "worst transition / limit", "pins over limit"], rows))
     print()
 
-    print("Failing hold ends by class, with the setup slack at the same ends (ps).")
+    print(f"Hold ends under {args.hold_limit} ps by class, with the setup slack at the same ends (ps).")
     print()
     rows = []
     for part, mode, corner, figures, holds, slews in runs:
