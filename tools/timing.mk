@@ -6,7 +6,10 @@ ifndef TFU_TIMING_RULES
 TFU_TIMING_RULES := 1
 
 TIMING_THREADS ?= 4
-TIMING_DIR      = $(BUILD)/timing/$(TIMING_PARASITICS)
+# Hold ends are listed under 0 ps, or under TIMING_HOLD_LIMIT_PS to see the
+# ends that a wider margin would reach.
+TIMING_HOLD_LIMIT_PS ?= 0
+TIMING_DIR      = $(BUILD)/timing/$(TIMING_PARASITICS)$(if $(filter-out 0,$(TIMING_HOLD_LIMIT_PS)),_under_$(TIMING_HOLD_LIMIT_PS))
 TIMING_MODES   := func shift
 TIMING_CORNERS := SS FF
 TIMING_PARTS   := slice top flat
@@ -41,7 +44,7 @@ define timing_run
 	SLICE_NETLIST=$(if $(filter flat,$(3)),$(call revision_file,$(1),slice,v)) \
 	TOP_NETLIST=$(call revision_file,$(1),top,v) \
 	SLICE_SPEF=$(call timing_spef,$(1),slice,$(5)) \
-	SDC_FILE=$(call timing_sdc,$(2),$(3),$(4)) MODE=$(4) CORNER=$(5) HOLD_LIMIT_PS=0 \
+	SDC_FILE=$(call timing_sdc,$(2),$(3),$(4)) MODE=$(4) CORNER=$(5) HOLD_LIMIT_PS=$(TIMING_HOLD_LIMIT_PS) \
 	THREADS=$(TIMING_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_PREFIX=$(6) \
 	$(PNR_EXE) -exit -no_splash -threads $(TIMING_THREADS) flow/eco/timing_report.tcl > $(6).log 2>&1 \
 	  || { tail -n 20 $(6).log; exit 1; }
@@ -62,6 +65,7 @@ timing_a0_base: $(call timing_figures,a0,base)
 
 timing_a0_b0: $(call timing_figures,a0,b0)
 	$(PYTHON) flow/eco/classify.py --title "A0 under the B0 limits, $(TIMING_PARASITICS) parasitics" \
+	  --hold-limit $(TIMING_HOLD_LIMIT_PS) \
 	  $(TIMING_DIR)/a0_b0 > $(TIMING_DIR)/a0_b0.rst
 	@cat $(TIMING_DIR)/a0_b0.rst
 
