@@ -6,7 +6,13 @@ ifndef TFU_CHECK_RULES
 TFU_CHECK_RULES := 1
 
 OWN_STAGE      ?= 3_2_place
-OWN_DIR         = $(BUILD)/own_checks
+OWN_DIR        ?= $(BUILD)/own_checks
+# A revision's databases, LEVEL/STAGE.*, its constraints, its last stage and
+# the name of its top sign-off run. The B0 revision sets all five.
+OWN_SOURCE     ?= $(BUILD)
+OWN_SDC_DIR    ?= constraints
+OWN_FINAL      ?= 6_final
+OWN_SIGNOFF    ?= tfu_top
 OWN_THREADS    ?= 3
 OWN_SCRIPTS    := flow/own_checks
 POPPY_EXE      ?= poppy
@@ -55,11 +61,11 @@ $(OWN_CELLS): $(OWN_SCRIPTS)/cell_models.py $(OWN_SCRIPTS)/icg_model.v
 # database is not a prerequisite, because naming it would let make run the
 # layout flow up to it.
 $(OWN_DIR)/%.v: FORCE
-	@test -f $(BUILD)/$*.odb || { echo "$(BUILD)/$*.odb is missing"; exit 1; }
+	@test -f $(OWN_SOURCE)/$*.odb || { echo "$(OWN_SOURCE)/$*.odb is missing"; exit 1; }
 	@mkdir -p $(dir $@)
-	@if [ ! -f $@ ] || [ $(BUILD)/$*.odb -nt $@ ] || [ $(OWN_SCRIPTS)/write_netlist.tcl -nt $@ ]; then \
+	@if [ ! -f $@ ] || [ $(OWN_SOURCE)/$*.odb -nt $@ ] || [ $(OWN_SCRIPTS)/write_netlist.tcl -nt $@ ]; then \
 	  echo "netlist $*"; \
-	  ODB_FILE=$(BUILD)/$*.odb NETLIST_FILE=$@ \
+	  ODB_FILE=$(OWN_SOURCE)/$*.odb NETLIST_FILE=$@ \
 	  $(PNR_EXE) -exit -no_splash -threads 1 $(OWN_SCRIPTS)/write_netlist.tcl > $@.log 2>&1 \
 	    || { tail -n 20 $@.log; rm -f $@; exit 1; }; \
 	fi
@@ -156,15 +162,15 @@ check_reset_reject: $(OWN_CELLS)
 
 FLAT_MODES      := func shift
 FLAT_CORNERS    := SS FF
-FLAT_SDC_func   := constraints/tfu_top.sdc
-FLAT_SDC_shift  := constraints/tfu_top_shift.sdc
+FLAT_SDC_func    = $(OWN_SDC_DIR)/tfu_top.sdc
+FLAT_SDC_shift   = $(OWN_SDC_DIR)/tfu_top_shift.sdc
 FLAT_MACRO_LIBS  = $(sort $(MACRO_LIBS_tfu_slice) $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_tfu_top)))
 FLAT_DIR         = $(OWN_DIR)/flat/$(OWN_STAGE)
 
 # Parasitics of a routed stage, one file a level and corner, when present.
 # ASAP7 has one set of RC rules, so a level's single SPEF serves every corner
 # where no per-corner file was written.
-flat_spef = $(or $(wildcard $(BUILD)/$(1)/$(OWN_STAGE)_$(2).spef),$(wildcard $(BUILD)/$(1)/$(OWN_STAGE).spef))
+flat_spef = $(or $(wildcard $(OWN_SOURCE)/$(1)/$(OWN_STAGE)_$(2).spef),$(wildcard $(OWN_SOURCE)/$(1)/$(OWN_STAGE).spef))
 
 # flat_run: mode, corner, slice netlist, top netlist, report prefix.
 define flat_run
@@ -211,7 +217,7 @@ check_skew_reject: $(SLICE_NETLIST) $(TOP_NETLIST)
 	$(PYTHON) $(OWN_SCRIPTS)/late_clock.py --netlist $(TOP_NETLIST) --module tfu_top --instance u_slice0 \
 	  --pin core_clk --cell BUFx2_ASAP7_75t_L --buffers 10 --out $(FLAT_DIR)/late_slice.v
 	$(call flat_run,func,SS,$(SLICE_NETLIST),$(FLAT_DIR)/late_slice.v,$(FLAT_DIR)/late_slice)
-	! $(PYTHON) $(OWN_SCRIPTS)/targets.py --level tfu_top --def $(BUILD)/tfu_top/$(OWN_STAGE).def \
+	! $(PYTHON) $(OWN_SCRIPTS)/targets.py --level tfu_top --def $(OWN_SOURCE)/tfu_top/$(OWN_STAGE).def \
 	  $(addprefix --lef ,$(TARGET_LEFS)) --spec doc/interface.rst \
 	  --flat-figures $(FLAT_DIR)/late_slice.figures > $(FLAT_DIR)/late_slice_targets.rpt
 	grep -E "^skew_core_clk .*FAIL" $(FLAT_DIR)/late_slice_targets.rpt
@@ -233,13 +239,13 @@ endef
 check_targets_slice: SHELL := /bin/bash
 check_targets_slice: $(FLAT_FIGURES)
 	@mkdir -p $(OWN_DIR)/tfu_slice
-	$(call targets_run,tfu_slice,$(BUILD)/tfu_slice/$(OWN_STAGE).def,$(OWN_DIR)/tfu_slice/$(OWN_STAGE)_targets.rpt,\
+	$(call targets_run,tfu_slice,$(OWN_SOURCE)/tfu_slice/$(OWN_STAGE).def,$(OWN_DIR)/tfu_slice/$(OWN_STAGE)_targets.rpt,\
 	  --start-def $(BUILD)/tfu_slice/2_1_floorplan.def --flat-figures $(FLAT_FIGURES))
 
 check_targets_top: SHELL := /bin/bash
 check_targets_top: $(FLAT_FIGURES)
 	@mkdir -p $(OWN_DIR)/tfu_top
-	$(call targets_run,tfu_top,$(BUILD)/tfu_top/$(OWN_STAGE).def,$(OWN_DIR)/tfu_top/$(OWN_STAGE)_targets.rpt,\
+	$(call targets_run,tfu_top,$(OWN_SOURCE)/tfu_top/$(OWN_STAGE).def,$(OWN_DIR)/tfu_top/$(OWN_STAGE)_targets.rpt,\
 	  --flat-figures $(FLAT_FIGURES))
 
 # A copy of the slice DEF with every RVT cell turned SLVT must fail the Vt
@@ -247,7 +253,7 @@ check_targets_top: $(FLAT_FIGURES)
 check_targets_reject: SHELL := /bin/bash
 check_targets_reject:
 	@mkdir -p $(OWN_DIR)/tfu_slice
-	sed 's/_ASAP7_75t_R + /_ASAP7_75t_SL + /' $(BUILD)/tfu_slice/$(OWN_STAGE).def > $(OWN_DIR)/tfu_slice/all_slvt.def
+	sed 's/_ASAP7_75t_R + /_ASAP7_75t_SL + /' $(OWN_SOURCE)/tfu_slice/$(OWN_STAGE).def > $(OWN_DIR)/tfu_slice/all_slvt.def
 	! { $(call targets_run,tfu_slice,$(OWN_DIR)/tfu_slice/all_slvt.def,$(OWN_DIR)/tfu_slice/all_slvt_targets.rpt,\
 	  --start-def $(BUILD)/tfu_slice/2_1_floorplan.def); }
 	grep -E "^slvt_share .* FAIL$$" $(OWN_DIR)/tfu_slice/all_slvt_targets.rpt
@@ -260,15 +266,15 @@ check_targets_reject:
 # it fails on the slices' memory pins are judged here from its markers. It
 # needs a whole sign-off run of the top in $(BUILD)/signoff/tfu_top.
 # Further DRC draws of the top (make drc_draws) are read too.
-NESTED_SIGNOFF = $(BUILD)/signoff/tfu_top
-NESTED_DRAWS   = $(NESTED_SIGNOFF) $(wildcard $(BUILD)/signoff/tfu_top_seed*)
+NESTED_SIGNOFF = $(BUILD)/signoff/$(OWN_SIGNOFF)
+NESTED_DRAWS   = $(NESTED_SIGNOFF) $(wildcard $(BUILD)/signoff/$(OWN_SIGNOFF)_seed*)
 NESTED_DIR     = $(OWN_DIR)/nested
 
 # nested_run: violations file, report.
 define nested_run
 	$(PYTHON) $(OWN_SCRIPTS)/nested_boxes.py --report $(NESTED_SIGNOFF)/report.json \
-	  --violations $(1) --top-def $(BUILD)/tfu_top/6_final.def \
-	  --block tfu_slice=$(BUILD)/tfu_slice/6_final.def --lef $(MACRO_LEFS_tfu_slice) | tee $(2); \
+	  --violations $(1) --top-def $(OWN_SOURCE)/tfu_top/$(OWN_FINAL).def \
+	  --block tfu_slice=$(OWN_SOURCE)/tfu_slice/$(OWN_FINAL).def --lef $(MACRO_LEFS_tfu_slice) | tee $(2); \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
 
@@ -278,8 +284,8 @@ check_nested_boxes:
 	@for draw in $(NESTED_DRAWS); do \
 	  echo "draw $$draw"; \
 	  $(PYTHON) $(OWN_SCRIPTS)/nested_boxes.py --report $$draw/report.json \
-	    --violations $$draw/drc/violations.txt --top-def $(BUILD)/tfu_top/6_final.def \
-	    --block tfu_slice=$(BUILD)/tfu_slice/6_final.def --lef $(MACRO_LEFS_tfu_slice) \
+	    --violations $$draw/drc/violations.txt --top-def $(OWN_SOURCE)/tfu_top/$(OWN_FINAL).def \
+	    --block tfu_slice=$(OWN_SOURCE)/tfu_slice/$(OWN_FINAL).def --lef $(MACRO_LEFS_tfu_slice) \
 	    | tee $(NESTED_DIR)/$$(basename $$draw).rpt; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done

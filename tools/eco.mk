@@ -8,8 +8,8 @@ TFU_ECO_RULES := 1
 B0_DIR          = $(BUILD)/b0
 B0_SLICE_VIEWS  = $(B0_DIR)/tfu_slice/views
 
-# The ECO reads each level's frozen base database and its extracted
-# parasitics, which serve both corners (ASAP7 has one set of RC rules).
+# The ECO reads each level's frozen base database and sign-off's extraction
+# of it, one file a corner (ASAP7 has one set of RC rules, so they agree).
 ECO_ENV_tfu_slice = MOVE_BUDGET=586 SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 \
   MACRO_LIB_FILES="$(MACRO_LIBS_tfu_slice)" FAST_MACRO_LIB_FILES="$(MACRO_LIBS_tfu_slice)"
 
@@ -28,7 +28,7 @@ define run_eco
 	@start=$$(date +%s); \
 	$(STAGE_ENV_$(1)) $(ECO_ENV_$(1)) $(ECO_MARGINS) \
 	RESULTS_DIR=$(B0_DIR)/$(1) SDC_FILE=constraints/b0/$(1).sdc \
-	BASE_DB=$(BUILD)/$(1)/6_final.odb SPEF_SS=$(BUILD)/$(1)/6_final.spef SPEF_FF=$(BUILD)/$(1)/6_final.spef \
+	BASE_DB=$(BUILD)/$(1)/6_final.odb SPEF_SS=$(call base_spef,$(1),SS) SPEF_FF=$(call base_spef,$(1),FF) \
 	FAST_LIB_FILES="$(LIBS_FF)" FILL_CELLS="$(FILL_CELLS)" $(3) \
 	$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/eco/$(2).tcl \
 	  > $(B0_DIR)/$(1)/logs/$(2)$(4).log 2>&1 || \
@@ -36,7 +36,25 @@ define run_eco
 	echo "$(1): B0 $(2)$(4) $$(( $$(date +%s) - start )) s"
 endef
 
-$(B0_DIR)/%/8_1_edit.odb: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.spef flow/eco/8_1_edit.tcl \
+# The edits are judged on sign-off's own extraction of the frozen base, which
+# reads the long port nets over the slices 25 to 30 ps slower than the
+# flow's, mostly from coupling. A run of the parasitics group alone, in a
+# folder of its own, gives it.
+base_spef = $(B0_DIR)/$(1)/base_signoff/parasitics/$(2).spef
+
+$(B0_DIR)/%/base_signoff/parasitics/SS.spef: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds \
+                                             signoff/%.toml signoff/%.common.toml
+	@mkdir -p $(B0_DIR)/$*/logs
+	@echo "$*: base parasitics by sign-off"
+	@signoff run signoff/$*.toml --only parasitics --out $(B0_DIR)/$*/base_signoff \
+	  > $(B0_DIR)/$*/logs/base_parasitics.log 2>&1 || { tail -n 20 $(B0_DIR)/$*/logs/base_parasitics.log; exit 1; }
+	@test -s $(B0_DIR)/$*/base_signoff/parasitics/SS.spef && test -s $(B0_DIR)/$*/base_signoff/parasitics/FF.spef
+
+# The ECO's settings count as an input: a change reruns the edits.
+$(B0_DIR)/%/eco.inputs: FORCE
+	$(call stamp,flow/eco/legalize.py constraints/b0/$*.sdc,$(ECO_ENV_$*) $(ECO_MARGINS))
+
+$(B0_DIR)/%/8_1_edit.odb: $(BUILD)/%/6_final.odb $(B0_DIR)/%/base_signoff/parasitics/SS.spef $(B0_DIR)/%/eco.inputs flow/eco/8_1_edit.tcl \
                           flow/eco/legalize.py constraints/b0/%.sdc
 	$(call run_eco,$*,8_1_edit)
 

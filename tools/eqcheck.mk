@@ -17,7 +17,7 @@ EQ_DEF_b0_tfu_slice  = $(BUILD)/b0/tfu_slice/8_3_final.def
 EQ_DEF_b0_tfu_top    = $(BUILD)/b0/tfu_top/8_3_final.def
 EQ_LEFS_b0_tfu_top   = $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LEFS_tfu_top)) $(BUILD)/b0/tfu_slice/views/tfu_slice.lef
 
-# eq_run: job name, level, DEF, extra reference options
+# eq_run: job name, level, DEF, extra reference options, extra sources
 define eq_run
 	test -f $(3)
 	md5sum --quiet -c $(BUILD)/$(2)/synth.inputs
@@ -30,8 +30,8 @@ define eq_run
 
 # Scan outputs exist only once the chains are stitched, so both sides lose them.
 	$(PYTHON) tools/eqcheck/drop_port.py $(EQ_ROOT)/$(1)/in/placed.v $(EQ_ROOT)/$(1)/in/net.v $(2) scan_out
-	$(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(LIBS_SS) $(MACRO_LIBS_$(2))) --remove-port scan_out $(4) \
-	  --findings $(EQ_ROOT)/$(1)/in/findings.txt -o $(EQ_ROOT)/$(1)/in/ref.v $(RTL_FILES_$(2)) \
+	$(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(LIBS_SS) $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_$(2)))) --remove-port scan_out $(4) \
+	  --findings $(EQ_ROOT)/$(1)/in/findings.txt -o $(EQ_ROOT)/$(1)/in/ref.v $(RTL_FILES_$(2)) $(5) \
 	  > $(EQ_ROOT)/$(1)/ref.log 2>&1
 	cp -r $(BUILD)/$(2)/1_synth_stages $(EQ_ROOT)/$(1)/in/stages
 
@@ -55,6 +55,7 @@ eqcheck_slice:
 eqcheck_b0_slice:
 	$(call eq_run,b0_tfu_slice,tfu_slice,$(EQ_DEF_b0_tfu_slice))
 
-# The slices stay black boxes at the top, compared at their pins.
+# The slices stay black boxes at the top, compared at their pins. The
+# slice's sources are read so that the box gets its ports.
 eqcheck_b0_top:
-	$(call eq_run,b0_tfu_top,tfu_top,$(EQ_DEF_b0_tfu_top),--blackbox tfu_slice)
+	$(call eq_run,b0_tfu_top,tfu_top,$(EQ_DEF_b0_tfu_top),--blackbox tfu_slice,$(filter-out $(RTL_FILES_tfu_top),$(RTL_FILES_tfu_slice)))
