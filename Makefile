@@ -230,13 +230,23 @@ model:
 # so only a failing check or an unmet own target fails this target.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff
+# The base revision first, then the B0 ECO on its frozen databases and the
+# B0 revision, each with its own checks.
+.PHONY: signoff own_checks_b0
 signoff: slice top
 	@status=0; \
 	signoff run signoff/tfu_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/tfu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own_checks OWN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory b0 || status=1; \
+	signoff run signoff/tfu_slice_b0.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tfu_top_b0.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own_checks_b0 || status=1; \
 	exit $$status
+
+own_checks_b0:
+	$(MAKE) --no-print-directory own_checks OWN_SOURCE=$(BUILD)/b0 OWN_STAGE=8_3_final OWN_FINAL=8_3_final \
+	  OWN_DIR=$(BUILD)/own_checks_b0 OWN_SDC_DIR=constraints/b0 OWN_SIGNOFF=tfu_top-b0
 
 # ----------------------------------------------------------------------------
 # Further DRC draws (outside CI)

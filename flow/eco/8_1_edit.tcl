@@ -91,43 +91,6 @@ if {[sta::worst_slack_cmd max] * 1e12 < $::env(SETUP_MARGIN_PS)} {
 
 report_state $reports/8_1_after_edits.rpt
 
-# A port net that crosses a slice has no row for a buffer between its pin
-# and the spine, so one that still misses the transition limit gets wires
-# of twice the width and spacing on M6 and M7, and is routed again.
-with_output_to_variable slew_text {
-  report_check_types -max_slew -violators
-}
-set wide_nets {}
-foreach line [split $slew_text "\n"] {
-  if {[llength $line] < 4 || ![string is double -strict [lindex $line 2]]} {
-    continue
-  }
-  set pin [get_pins -quiet [lindex $line 0]]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet [lindex $line 0]]
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne ""} {
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net ne "NULL" && [llength [$db_net getBTerms]] > 0} {
-      lappend wide_nets [$db_net getName]
-    }
-  }
-}
-set wide_nets [lsort -unique $wide_nets]
-if {[llength $wide_nets] > 0} {
-  if {[$block findNonDefaultRule port_wide] eq "NULL"} {
-    create_ndr -name port_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
-  }
-  foreach net_name $wide_nets {
-    assign_ndr -ndr port_wide -net $net_name
-  }
-}
-set nets_file [open $results/8_1_nets.txt w]
-puts $nets_file [join $wide_nets "\n"]
-close $nets_file
-puts "port nets given wide wires: [llength $wide_nets]"
-
 # ----------------------------------------------------------------------------
 # Changed cells
 # ----------------------------------------------------------------------------

@@ -40,12 +40,6 @@ foreach name $changed {
   }
 }
 
-foreach name [split [string trim [exec cat $results/8_1_nets.txt]] "\n"] {
-  if {$name ne ""} {
-    dict set touched $name [$block findNet $name]
-  }
-}
-
 global_route -start_incremental
 set unwired 0
 dict for {name net} $touched {
