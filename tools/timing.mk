@@ -28,7 +28,7 @@ revision_file = $(REVISION_DIR_$(1))/tfu_$(2)/$(FINAL_$(1)).$(3)
 # signoff from the sign-off run of that level, one file a corner.
 TIMING_PARASITICS ?= flow
 SIGNOFF_NAME_a0 = tfu_$(1)
-SIGNOFF_NAME_b0 = tfu_$(1)_b0
+SIGNOFF_NAME_b0 = tfu_$(1)-b0
 timing_spef = $(if $(filter signoff,$(TIMING_PARASITICS)),$(BUILD)/signoff/$(call SIGNOFF_NAME_$(1),$(2))/parasitics/$(3).spef,$(call revision_file,$(1),$(2),spef))
 
 # timing_run: revision, limits, part, mode, corner, report prefix
