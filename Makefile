@@ -213,6 +213,7 @@ FORCE:
 -include tools/checks.mk
 -include tools/timing.mk
 -include tools/eco.mk
+-include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI; needs the rumur package)

@@ -9,7 +9,7 @@ Lilypad-TFU Integration Notes
 1 Design
 ========
 
-Lilypad-TFU is a hard macro of 252 x 264 um on ASAP7 that computes the level
+Lilypad-TFU is a hard macro of 291.924 x 263.520 um on ASAP7 that computes the level
 of detail of ray hits, filters their texels through a texture cache and
 returns one RGBA result per hit. It connects to the traversal unit at its west
 and east edges, to the L2 at the east edge, to the shader at the north edge
@@ -175,20 +175,111 @@ Total                    51                  50.1 mW
 8 Hand-off views
 ================
 
-Two revisions are delivered. A0 is built from the base database, and B0 is the
-same design after its ECO for tighter hold and transition limits. The
-following table lists the views of each revision, which the Makefile builds
-from a clean checkout.
+8.1 Revisions and files
+-----------------------
 
-=================  ===================================================
-View               Content
-=================  ===================================================
-GDS                merged layout of the top and the four slices
-LEF                abstract with pins, obstructions and the M9 straps
-Liberty            timing model at the slow and fast corners
-Netlist            routed Verilog netlist of the top and the slice
-SPEF               parasitics of each level at each corner
-SDC                constraints of the ``func`` and ``shift`` modes
-Sign-off table     worst hold slack, worst transition and setup WNS of
-                   each level, before and after the ECO
-=================  ===================================================
+Two revisions are delivered. A0 is built from the base database. B0 is the
+same design after an ECO on the frozen A0 database that meets 10 ps of hold
+uncertainty at SS and FF and a data transition of 110 ps (clock nets keep
+60 ps). ``make handoff`` builds every view of both revisions from a clean
+checkout into ``build/handoff/REVISION/LEVEL/`` (``a0`` or ``b0``,
+``tfu_slice`` or ``tfu_top``). Each folder holds the files of the following
+table and ``manifest.tsv``, which names each file with its size, MD5 sum,
+the step that made it, the build file it was taken from, the commit and the
+run. ``HANDOFF_RUN`` on make's command line names the run.
+
+====================  ==========================================================
+File                  Content
+====================  ==========================================================
+``LEVEL.gds``         layout; the top's GDS holds the four slices of its revision
+``LEVEL.lef``         abstract with pins, obstructions and supply pins
+``LEVEL_SS.lib``      timing model at SS (0.63 V, 100 C), likewise ``_TT`` and
+                      ``_FF``; each corner was written in a session of its own
+``LEVEL_SS.spef``     parasitics of the level at that corner (ASAP7 has one set
+                      of RC rules, so the three files differ only in their
+                      headers)
+``LEVEL.v``           routed netlist; the top instantiates ``tfu_slice``
+``LEVEL_func.sdc``    constraints of the functional mode, with the project's own
+                      files read in line; ``LEVEL_shift.sdc`` for shift mode
+``LEVEL.odb``,        routed database and its DEF
+``LEVEL.def``
+``tfu_top_views_*.sdc``  the constraints the top's views were written from
+                      (without ``set_driving_cell``)
+====================  ==========================================================
+
+The constraints still read ``sdc.tcl`` of the sign-off command for its
+helper procedures; a chip flow without that command needs those procedures
+or must drop the line. The views were written from constraints without
+``set_driving_cell``, because a timing model counts the driving cell into
+every arc. The chip's own drivers therefore come on top of the Liberty
+arcs.
+
+To use a revision, read the top's LEF and Liberty of the corner, or, for
+flat analysis, both netlists with the slice's SPEF read once for each of
+the four instances (``read_spef -path u_sliceN``) and the top's SPEF. The
+slice views of a revision are those that its top was built and signed off
+with; A0 and B0 views must not be mixed.
+
+8.2 Clocks at the pins
+----------------------
+
+Both revisions keep the base clock tree. At SS with sign-off's parasitics,
+``core_clk`` reaches the four slices' clock pins 192.9 to 207.9 ps after the
+top's ``core_clk`` pin, and the top's registers 431.4 ps after it on
+average (446.1 ps at most). Inside a slice the registers are clocked
+239.8 ps after its pin on average (run 013), so that the slices' registers
+and the top's line up. ``reg_clk`` reaches the top's registers 136.0 to
+139.1 ps after its pin; it does not enter the slices. The insertion delays
+of each corner are in the Liberty views. Skew per domain over the whole unit
+is 59.6 ps (A0) and 59.7 ps (B0) for ``core_clk`` and 3.1 ps for ``reg_clk``
+(own check ``flat``).
+
+8.3 Power and IR drop
+---------------------
+
+Power at sign-off's default corner and activity (TT, activity from the
+bench without cell delays, so glitch power is left out): 69.1 mW a slice, of
+which 58.1 mW are its memories' stated powers, and 308.5 mW for the whole
+unit, of which 276.4 mW are the four slices (runs 021 and 024; B0 adds
+under 0.1 mW). Static IR drop with ideal supplies: 0.95% of VDD inside a
+slice (budget 1.0%) and 1.73% at the top (budget 2.0%), in both revisions.
+The memories' powers are estimates, as stated in Section 7.
+
+8.4 Pins
+--------
+
+The pins by edge are those of Section 4 in both revisions; B0 kept every
+pin, its order, the outline, the macros and the clock tree, as the B0
+sign-off's frozen check confirms.
+
+8.5 What changed in B0
+----------------------
+
+- The slice gained 165 cells: 71 hold buffers and 94 buffers behind delay
+  cells whose output transition exceeded 110 ps. No base cell moved or
+  changed.
+- The top gained 7 transition buffers, resized 6 cells and swapped 13 to
+  cells of the same width; the legalizer shifted one resized cell, and
+  sign-off counts 2 cells moved of a budget of 786.
+- Hold at FF went from -0.5 to +1.5 ps in the slice and from -0.2 to
+  +1.0 ps at the top under the B0 limits, with sign-off's parasitics; setup
+  kept its slack. The constraints by mode are the B0 files, which read the
+  base files unchanged and then set the hold uncertainty and the transition.
+
+8.6 What is open or was not run
+-------------------------------
+
+- B0 top: 35 port pins at SS exceed the 110 ps data transition (worst
+  129.8 ps), 2 at TT and 1 at FF. They are the port nets that cross a slice
+  on M6 to the west and east edges. A chip that drives those inputs with a
+  stronger cell than the BUFx4 of the constraints, or places its receivers
+  close to the edge, takes part of that back; the figures are those of the
+  constraints as written.
+- DRC of the top (both revisions): two M4 rules stand open as tool rows at
+  the slices' memory pins, which the own check ``nested_boxes`` places and
+  finds every marker on.
+- The memories are black boxes with typical timing only; their layout,
+  power and timing at SS and FF are estimates.
+- No LVS deck exists for ASAP7: sign-off traced metal and vias to the cells'
+  pins and extracted no device. No antenna rules exist for the kit.
+- The hand-off views were not read back by a chip-level flow.

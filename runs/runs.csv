@@ -35,3 +35,6 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 021_base_freeze,2026-12-23,a00b2e2,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
 021_base_freeze,2026-12-23,a00b2e2,unit flat,signoff,29.4,0.0,5.0,,,,
 020_cell_accounting,2026-12-23,25f41c4,tfu_top,signoff,,,,0,,5170.4,35055
+024_b0_signoff,2026-12-23,5715890,tfu_slice B0,signoff,35.8,0.0,1.5,0,0,4886.5,29504
+024_b0_signoff,2026-12-23,5715890,tfu_top B0,signoff,58.6,0.0,1.1,0,1277,5569.0,39315
+024_b0_signoff,2026-12-23,5715890,unit flat B0,signoff parasitics,35.7,0.0,1.5,,,,

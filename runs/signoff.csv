@@ -13,6 +13,20 @@ tfu_slice,setup_slack_ns,0.035839
 tfu_slice,synth_cells,22248
 tfu_slice,timed_endpoints,33700
 tfu_slice,wire_length_um,192068
+tfu_slice-b0,bench_cycles,4000
+tfu_slice-b0,bench_hits_per_kcycle,1000
+tfu_slice-b0,cell_area_um2,4886.52
+tfu_slice-b0,core_area_um2,13730.9
+tfu_slice-b0,die_area_um2,13730.9
+tfu_slice-b0,excepted_endpoints,0
+tfu_slice-b0,exceptions,2
+tfu_slice-b0,hold_slack_ns,0.001545
+tfu_slice-b0,period_ns,0.937
+tfu_slice-b0,power_mw,69.106
+tfu_slice-b0,setup_slack_ns,0.035838
+tfu_slice-b0,synth_cells,22248
+tfu_slice-b0,timed_endpoints,33700
+tfu_slice-b0,wire_length_um,192254
 tfu_top,bench_cycles,4000
 tfu_top,bench_hits_per_kcycle,1000
 tfu_top,cell_area_um2,5568.64
@@ -28,3 +42,18 @@ tfu_top,setup_slack_ns,0.057893
 tfu_top,synth_cells,18769
 tfu_top,timed_endpoints,39416
 tfu_top,wire_length_um,775978
+tfu_top-b0,bench_cycles,4000
+tfu_top-b0,bench_hits_per_kcycle,1000
+tfu_top-b0,cell_area_um2,5569.01
+tfu_top-b0,core_area_um2,21089
+tfu_top-b0,die_area_um2,76927.8
+tfu_top-b0,excepted_endpoints,324
+tfu_top-b0,exceptions,8
+tfu_top-b0,hold_slack_ns,0.001065
+tfu_top-b0,max_delays_ns,0.937
+tfu_top-b0,period_ns,0.937
+tfu_top-b0,power_mw,308.477
+tfu_top-b0,setup_slack_ns,0.058564
+tfu_top-b0,synth_cells,18769
+tfu_top-b0,timed_endpoints,39416
+tfu_top-b0,wire_length_um,776003

@@ -12,16 +12,34 @@ copies of one hardened partition, `tfu_slice`, on ASAP7 at 1.067 GHz
 
 ## Status
 
-The base revision (A0) is **not signed off**. Both levels are routed and
-streamed to GDS. The slice's whole sign-off run ends in SIGNOFF PASS (run
-021). In the top's run every check passes but DRC, where two M4 rules flag
-the slice's vias on the pins of the memories inside the slices. Those
-memories have no layout, and the sign-off command draws a black box's pins
-only where the box is placed in the top itself, so the two rows stand as tool
-faults and the own check `nested_boxes` stands in for them: it places each
-slice memory's pins in the top and finds every marker on them, in each of
-three DRC draws. Flat timing of the whole unit passes in both modes at SS and
-FF. Every open item stands in `signoff/pending` with its figure and cause.
+Two revisions are built: A0 from the base database, and B0, an ECO on the
+frozen A0 database for 10 ps of hold uncertainty and a data transition of
+110 ps.
+
+**A0 is not signed off.** Both levels are routed and streamed to GDS. The
+slice's whole sign-off run ends in SIGNOFF PASS (run 021). In the top's run
+every check passes but DRC, where two M4 rules flag the slice's vias on the
+pins of the memories inside the slices. Those memories have no layout, and
+the sign-off command draws a black box's pins only where the box is placed
+in the top itself, so the two rows stand as tool faults and the own check
+`nested_boxes` stands in for them: it places each slice memory's pins in the
+top and finds every marker on them, in each of three DRC draws. Flat timing
+of the whole unit passes in both modes at SS and FF.
+
+**B0 is signed off for the slice and not for the top.** `tfu_slice-b0`
+gives SIGNOFF PASS (29 checks, run 024). `tfu_top-b0` passes 28 checks, its
+frozen table and its goals among them, and fails two: DRC, with the same two
+tool rows as A0, and electrical, where 35 pins at SS (worst 129.8 ps), 2 at
+TT (113.1 ps) and 1 at FF (110.6 ps) exceed the 110 ps data transition. Those
+are port nets that cross a slice on M6 for 107 to 124 um with no row for a
+buffer between the edge pin and the spine: 31 inputs driven by the
+constraints' BUFx4 driving cell and 4 outputs driven by the largest buffers.
+The pins and the floorplan are frozen, the router keeps no wider wire on M6
+and M7, and twice the spacing made it detour the nets (run 024). Flat timing
+of B0 passes in both modes at SS and FF. Equivalence of both B0 netlists to
+the frozen RTL was proved by the sign-off command and by eqcheck, and all 13
+own checks pass on B0. Every open item stands in `signoff/pending` with its
+figure and cause.
 
 **Base freeze.** The base (A0) database is frozen at commit a00b2e2, where a
 clean-checkout `make signoff` gave SIGNOFF PASS for `tfu_slice`, SIGNOFF OPEN
@@ -29,9 +47,48 @@ for `tfu_top` with only the two tool rows open, and 13 of 13 own checks (run
 021). From then on the base RTL, flow, constraints, floorplan, pins, macros
 and clock tree stay as they are, so that `make` rebuilds the same base
 database; a change to them needs a reason from a report or a failing test,
-recorded in `runs/`. B0 is an ECO script on that database (`make b0`). Its
-stages, B0 constraints and B0 sign-off configurations are in place, and its
-sign-off and the release are not yet done.
+recorded in `runs/`. B0 is an ECO script on that database (`make b0`, the
+scripts under `flow/eco/`).
+
+**Release 1.0** is not yet recorded.
+
+### Before and after the B0 ECO
+
+Worst hold slack, the transition nearest its limit (with the limit, and the
+pins over it) and setup WNS, in ps, functional mode, with sign-off's
+parasitics (run 024, `make timing_a0_base timing_a0_b0 timing_b0_b0
+TIMING_PARASITICS=signoff`). Shift mode has the same hold and transition
+figures and more setup slack.
+
+| Part  | Corner | Figure     | A0, base limits | A0, B0 limits    | B0, B0 limits    |
+|-------|--------|------------|-----------------|------------------|------------------|
+| slice | SS     | worst hold | 10.4            | 5.4              | 6.0              |
+| slice | SS     | transition | 53.7 / 60       | 126.3 / 110, 93  | 53.7 / 60, 0     |
+| slice | SS     | setup WNS  | 35.7            | 35.7             | 35.7             |
+| slice | FF     | worst hold | 4.5             | -0.5             | 1.5              |
+| slice | FF     | transition | 50.6 / 60       | 50.6 / 60        | 50.6 / 60        |
+| slice | FF     | setup WNS  | 412.7           | 412.7            | 412.7            |
+| top   | SS     | worst hold | 14.4            | 9.4              | 9.4              |
+| top   | SS     | transition | 54.8 / 60       | 130.1 / 110, 39  | 130.1 / 110, 35  |
+| top   | SS     | setup WNS  | 57.6            | 57.6             | 58.3             |
+| top   | FF     | worst hold | 4.8             | -0.2             | 1.0              |
+| top   | FF     | transition | 47.3 / 60       | 110.6 / 110, 1   | 110.6 / 110, 1   |
+| top   | FF     | setup WNS  | 205.2           | 205.2            | 205.8            |
+| flat  | SS     | worst hold | 10.4            | 5.4              | 6.0              |
+| flat  | SS     | transition | 54.8 / 60       | 130.1 / 110, 411 | 130.1 / 110, 35  |
+| flat  | SS     | setup WNS  | 35.7            | 35.7             | 35.7             |
+| flat  | FF     | worst hold | 4.5             | -0.5             | 1.5              |
+| flat  | FF     | transition | 50.6 / 60       | 110.6 / 110, 1   | 110.6 / 110, 1   |
+| flat  | FF     | setup WNS  | 198.4           | 198.4            | 198.7            |
+
+| ECO figure (run 024)           | Slice                         | Top                              |
+|--------------------------------|-------------------------------|----------------------------------|
+| Cells added                    | 165 (71 hold, 94 buffers)     | 7 buffers                        |
+| Cells resized                  | 0                             | 6, and 13 same-width swaps (sign-off counts 19) |
+| Vt swaps                       | 0                             | within the 13 same-width swaps   |
+| Cells moved (budget 2%)        | 0 of 586                      | 1 by the legalizer; sign-off counts 2 of 786 |
+| Hold buffers, share of area    | 4.54% (limit 8%)              | 5.82% (limit 10%)                |
+| SLVT share of cells            | 8.8% (limit 25%)              | 10.1% (limit 25%)                |
 
 **RTL freeze.** The RTL is frozen from this revision, with `FILTER_CHANNELS`
 at 2. From here on an RTL change needs a reason from a report, a review or a
@@ -49,6 +106,13 @@ The following table gives the targets against the measured results.
 |--------------------------------------|-----------------|-----------------------------------|----------------|
 | Slice sign-off                       | SIGNOFF PASS    | SIGNOFF PASS, 29 checks           | 021            |
 | Top sign-off                         | SIGNOFF PASS    | OPEN on DRC (tool rows, nested memory pins) | 021            |
+| Slice sign-off, B0                   | SIGNOFF PASS    | SIGNOFF PASS, 29 checks           | 024            |
+| Top sign-off, B0                     | SIGNOFF PASS    | FAIL: electrical (35 port pins over 110 ps at SS, listed) and DRC (tool rows) | 024 |
+| B0 hold, SS and FF, sign-off         | >= 0 with 10 ps uncertainty | slice +1.5 ps, top +1.1 ps | 024    |
+| B0 setup, SS, sign-off               | >= 0 with 30 ps uncertainty | slice +35.8 ps, top +58.6 ps | 024  |
+| B0 flat timing, SS and FF, both modes | >= 0           | setup +35.7 ps, hold +1.5 ps (sign-off parasitics); +29.4 and +1.6 ps (own check, flow parasitics) | 024 |
+| B0 cells moved                       | slice 586, top 786 | 0 and 2                        | 024            |
+| B0 equivalence to the frozen RTL     | proved          | sign-off equiv and eqcheck, both levels | 024      |
 | Die area, goal at RTL freeze         | slice 13,731, top 76,928 um2 | 13,730.9 and 76,927.8 um2 | 021     |
 | Setup slack, SS, sign-off            | >= 0            | slice +35.8 ps, top +57.9 ps      | 019            |
 | Hold slack, SS and FF, sign-off      | >= 0            | slice +4.5 ps, top +4.2 ps        | 019            |
@@ -65,10 +129,11 @@ The following table gives the targets against the measured results.
 | Placed cells of the unit             | about 109,000   | 156,664 (4 x 29,339 + 39,308), by kind in run 020 | 021 |
 | Line and branch coverage             | >= 90%          | slice 99.3% and 99.3%, top 99.5% and 99.3% | 019            |
 
-The other figures of the table come from run 019, whose final DEFs run 021
+The A0 figures of the table come from run 019, whose final DEFs run 021
 rebuilt byte for byte. `make signoff` rebuilds both levels from a clean
-checkout to GDS and runs the sign-off command and the project's own checks.
-It does not yet build or sign off B0.
+checkout to GDS in both revisions, the B0 ECO included, and runs the
+sign-off command on all four configurations and the own checks of each
+revision.
 
 ## Using the repository
 
@@ -79,13 +144,17 @@ It does not yet build or sign off B0.
 | `make signoff`    | Layout, sign-off of both levels and the own checks (outside CI)   |
 | `make own_checks` | Scan flush, four-state reset, flat timing and layout targets      |
 | `make b0`         | The B0 ECO on the frozen base databases of both levels            |
+| `make own_checks_b0` | The own checks on the B0 databases and constraints             |
+| `make eqcheck_b0_slice`, `eqcheck_b0_top` | Equivalence of the B0 netlists to the frozen RTL |
+| `make handoff`    | Hand-off views of both levels in both revisions, with manifests (`build/handoff/`) |
 | `make drc_draws`  | Two further DRC draws of each level, with their windows counted   |
 | `make timing_a0_b0` | The base timed under the B0 limits, by class (`timing_a0_base`, `timing_b0_b0` likewise) |
 | `make model`      | The two protocol models (needs the Debian package `rumur`)        |
 
 The build needs `FLOW_HOME` to name the installed flow that holds the ASAP7
 platform, and writes under `build/`. Sign-off is the installed `signoff`
-command, configured by `signoff/tfu_slice.toml` and `signoff/tfu_top.toml`,
+command, configured by `signoff/tfu_slice.toml` and `signoff/tfu_top.toml`
+for A0 and `signoff/tfu_slice_b0.toml` and `signoff/tfu_top_b0.toml` for B0,
 which include the specification's locked limits. Only its SIGNOFF PASS counts
 as signed off. The tools behind each step and their versions are listed in
 `tools/README.rst`.
