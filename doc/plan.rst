@@ -930,6 +930,21 @@ and a frozen table naming the A0 database. Its netlist is proved equal to the
 frozen RTL. The before-and-after table of worst hold slack, worst transition
 and setup WNS for each level is part of the hand-off.
 
+As built (run 024), the edits are judged on sign-off's own extraction of the
+frozen base, since the flow's extraction reads the long port nets over the
+slices 25 to 30 ps faster and missed nine hold ends at the top's hit inputs.
+The before-figures by class (run 022) set the work: in the slice, 93 delay
+cells over 110 ps (a buffer behind each, since resizing a delay cell would
+undo its hold) and one scan shift end; at the top, two hit inputs and the
+port nets over the slices. The pass-through and SRAM-to-register classes
+kept their hold under the B0 uncertainty in this database, so no Vt swap
+upstream was needed there. The port nets over the slices are the one class
+that the ECO cannot reach: an input is driven by the constraints' driving
+cell and an output by the largest buffer at the spine's edge, no row stands
+between the edge pin and the spine, the router keeps no wider wire on M6 and
+M7, and twice the spacing made the router detour those nets. They stay open
+in the B0 top's sign-off, with figures and cause in the pending list.
+
 11 RTL freeze
 =============
 
