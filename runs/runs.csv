@@ -38,3 +38,7 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 024_b0_signoff,2026-12-23,5715890,tfu_slice B0,signoff,35.8,0.0,1.5,0,0,4886.5,29504
 024_b0_signoff,2026-12-23,5715890,tfu_top B0,signoff,58.6,0.0,1.1,0,1277,5569.0,39315
 024_b0_signoff,2026-12-23,5715890,unit flat B0,signoff parasitics,35.7,0.0,1.5,,,,
+025_release_1_0,2026-12-23,ee4409c,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
+025_release_1_0,2026-12-23,ee4409c,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
+025_release_1_0,2026-12-23,ee4409c,tfu_slice B0,signoff,35.8,0.0,1.5,0,0,4886.5,29504
+025_release_1_0,2026-12-23,ee4409c,tfu_top B0,signoff,58.6,0.0,1.1,0,1277,5569.0,39315

@@ -50,7 +50,15 @@ database; a change to them needs a reason from a report or a failing test,
 recorded in `runs/`. B0 is an ECO script on that database (`make b0`, the
 scripts under `flow/eco/`).
 
-**Release 1.0** is not yet recorded.
+**Release 1.0 is commit ee4409c** (run 025). A clean-checkout `make
+signoff` of it rebuilt both levels in both revisions byte for byte as runs
+021 and 024, and gave SIGNOFF PASS for `tfu_slice` and `tfu_slice-b0`,
+SIGNOFF OPEN for `tfu_top` (open: drc, the two tool rows) and `tfu_top-b0`
+(open: drc, the same tool rows, and electrical, the transition rows above),
+and 13 of 13 own checks for each revision. `signoff run --release` passed
+both slices and failed both tops on exactly those open rows. `make handoff`
+built the views of both revisions from that checkout. The commits after
+ee4409c change documents and records only.
 
 ### Before and after the B0 ECO
 
