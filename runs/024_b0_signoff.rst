@@ -27,8 +27,9 @@ Run 024: B0 ECO and sign-off of B0
   189 um) to 200 ps and 183 ps in the flow's own figures, with 122 and 39
   pins over the limit. No port net is routed again now.
 - The ECO's settings are stamped, so that a change of margin or budget
-  reruns it; own checks, flat timing and eqcheck take the B0 databases
-  (``make own_checks_b0``, ``eqcheck_b0_slice``, ``eqcheck_b0_top``).
+  reruns it; own checks, flat timing and the equivalence checker take the
+  B0 databases (``make own_checks_b0``, and the B0 equivalence targets of
+  the tools' make include).
 
 2 The ECO
 =========
@@ -133,7 +134,7 @@ faster. These misses and the two DRC tool rows stand in ``signoff/pending``.
 ``make own_checks_b0``: 13 passed, 0 failed (scan flush of all 9 chains,
 39,362 of 39,362 flops; four-state reset; flat timing; skew 59.7 ps core_clk,
 3.1 ps reg_clk; targets of both levels; every one of the 1,277 DRC markers
-on a nested memory's M4 pins; and the reject cases). ``make
-eqcheck_b0_slice`` and ``make eqcheck_b0_top`` (slices as black boxes at
-their pins): EQUIVALENT, exit 0, each against the frozen RTL with
+on a nested memory's M4 pins; and the reject cases). The equivalence
+checker, on the B0 slice netlist and on the B0 top netlist (slices as black
+boxes at their pins): EQUIVALENT, exit 0, each against the frozen RTL with
 ``scan_en`` held at 0.

@@ -37,7 +37,7 @@ constraints' BUFx4 driving cell and 4 outputs driven by the largest buffers.
 The pins and the floorplan are frozen, the router keeps no wider wire on M6
 and M7, and twice the spacing made it detour the nets (run 024). Flat timing
 of B0 passes in both modes at SS and FF. Equivalence of both B0 netlists to
-the frozen RTL was proved by the sign-off command and by eqcheck, and all 13
+the frozen RTL was proved by the sign-off command and by the equivalence checker, and all 13
 own checks pass on B0. Every open item stands in `signoff/pending` with its
 figure and cause.
 
@@ -113,14 +113,14 @@ The following table gives the targets against the measured results.
 | Target                               | Specification   | Measured                          | Run            |
 |--------------------------------------|-----------------|-----------------------------------|----------------|
 | Slice sign-off                       | SIGNOFF PASS    | SIGNOFF PASS, 29 checks           | 021            |
-| Top sign-off                         | SIGNOFF PASS    | OPEN on DRC (tool rows, nested memory pins) | 021            |
-| Slice sign-off, B0                   | SIGNOFF PASS    | SIGNOFF PASS, 29 checks           | 024            |
-| Top sign-off, B0                     | SIGNOFF PASS    | FAIL: electrical (35 port pins over 110 ps at SS, listed) and DRC (tool rows) | 024 |
+| Top sign-off                         | SIGNOFF PASS    | OPEN on DRC (tool rows, nested memory pins) | 021, 025       |
+| Slice sign-off, B0                   | SIGNOFF PASS    | SIGNOFF PASS, 30 checks           | 025            |
+| Top sign-off, B0                     | SIGNOFF PASS    | OPEN: electrical (35 port pins over 110 ps at SS, listed) and DRC (tool rows) | 025 |
 | B0 hold, SS and FF, sign-off         | >= 0 with 10 ps uncertainty | slice +1.5 ps, top +1.1 ps | 024    |
 | B0 setup, SS, sign-off               | >= 0 with 30 ps uncertainty | slice +35.8 ps, top +58.6 ps | 024  |
 | B0 flat timing, SS and FF, both modes | >= 0           | setup +35.7 ps, hold +1.5 ps (sign-off parasitics); +29.4 and +1.6 ps (own check, flow parasitics) | 024 |
 | B0 cells moved                       | slice 586, top 786 | 0 and 2                        | 024            |
-| B0 equivalence to the frozen RTL     | proved          | sign-off equiv and eqcheck, both levels | 024      |
+| B0 equivalence to the frozen RTL     | proved          | sign-off equiv and the equivalence checker, both levels | 024      |
 | Die area, goal at RTL freeze         | slice 13,731, top 76,928 um2 | 13,730.9 and 76,927.8 um2 | 021     |
 | Setup slack, SS, sign-off            | >= 0            | slice +35.8 ps, top +57.9 ps      | 019            |
 | Hold slack, SS and FF, sign-off      | >= 0            | slice +4.5 ps, top +4.2 ps        | 019            |
@@ -153,7 +153,6 @@ revision.
 | `make own_checks` | Scan flush, four-state reset, flat timing and layout targets      |
 | `make b0`         | The B0 ECO on the frozen base databases of both levels            |
 | `make own_checks_b0` | The own checks on the B0 databases and constraints             |
-| `make eqcheck_b0_slice`, `eqcheck_b0_top` | Equivalence of the B0 netlists to the frozen RTL |
 | `make handoff`    | Hand-off views of both levels in both revisions, with manifests (`build/handoff/`) |
 | `make drc_draws`  | Two further DRC draws of each level, with their windows counted   |
 | `make timing_a0_b0` | The base timed under the B0 limits, by class (`timing_a0_base`, `timing_b0_b0` likewise) |
