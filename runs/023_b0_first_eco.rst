@@ -20,5 +20,5 @@ and +3.1 ps of hold. Nineteen pins stayed over 110 ps: port nets that cross
 a slice on M6 for about 108 um, where no row stands for a buffer. Wires of
 twice the width and spacing on those nets brought that to 10 pins, the worst
 ``bvh_out_data[494]`` at 134 ps. The top's B0 sign-off, the flat B0 timing,
-the B0 own checks, eqcheck of the B0 netlists, the hand-off views and the
+the B0 own checks, the equivalence checker on the B0 netlists, the hand-off views and the
 release were not run.
