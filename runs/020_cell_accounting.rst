@@ -55,17 +55,14 @@ Slew buffers were the largest kind, 11,868 cells. A trace from each buffer
 back to its first driver that is not a repair buffer put 4,141 of them on the
 fill forwarding register (``u_fill.fill_data_q``, 512 bits to four slices),
 1,776 on the distribution register, 932 on the pass-through stages and 614
-on the fill input register. The router's log of the global-route stage
-names the cause of 5,340 of them:
+on the fill input register. The log of the global-route stage names the
+repair's crosstalk cures as the cause of 5,340 of them: 6,842 nets into or
+over the hardened blocks were judged to need sharper edges, and 5,219 of
+them got buffers. The excerpt is kept with the tool notes
+(``tools/logs/crosstalk_buffers.txt``).
 
-::
-
-  [INFO RSZ-9972] Found 6842 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 5340 buffers in 5219 nets.
-  [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.263.
-
-These are the repair's crosstalk cures, which sharpen the edges of nets into
-and over the slices and the memories. No limit of the specification asks for
+These cures sharpen the edges of nets into and over the slices and the
+memories. No limit of the specification asks for
 them, and the sign-off timing does not analyze crosstalk. The placement stage
 ran the same cures, with its buffers named as slew buffers.
 

@@ -17,9 +17,10 @@ Run 024: B0 ECO and sign-off of B0
   configuration's timing group); with sign-off's extraction the repair saw
   them, and sign-off's slack check passes.
 - The wide-wire reroute of run 023 is gone. The router writes every segment
-  of a net with a wider rule on M6 or M7 as taper (DRT-9973: the cuts under
-  a wide wire would have to be as wide, or the layer's width table lacks the
-  width), so the rule changed only the route, not the wire. Two trials in a
+  of a net with a wider rule on M6 or M7 as taper, because the cuts under a
+  wide wire would have to be as wide or the layer's width table lacks the
+  width (``tools/logs/wide_wire_taper.txt``), so the rule changed only the
+  route, not the wire. Two trials in a
   folder of their own gave twice the spacing on the port nets over a slice
   whose sign-off transition exceeded 90% and 96% of the limit (238 and 94
   nets), with a length bound of 10% over the bounding box: the global router
