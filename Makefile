@@ -134,6 +134,9 @@ $(BUILD)/%/3_2_place.odb: $(BUILD)/%/3_1_gplace.odb flow/common/3_2_place.tcl
 $(BUILD)/%/4_1_cts.odb: $(BUILD)/%/3_2_place.odb flow/common/4_1_cts.tcl
 	$(call run_stage,$*,4_1_cts,$(ROUTE_ENV_$*))
 
+# The top loads the slice's fast view from the clock tree on.
+$(BUILD)/tfu_top/4_1_cts.odb: $(SLICE_VIEWS)/tfu_slice_FF.lib
+
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_1_cts.odb flow/common/5_1_grt.tcl
 	$(call run_stage,$*,5_1_grt,$(ROUTE_ENV_$*))
 
