@@ -10,10 +10,14 @@ design = "designs/tfu_top.json"
 # Build outputs
 # ----------------------------------------------------------------------------
 
+# A trial names its own stage under build/b0/tfu_top with -D b0_stage=...
+[vars]
+b0_stage = "8_3_final"
+
 [files]
 synth = "build/tfu_top/1_synth.v"
-def   = "build/b0/tfu_top/8_3_final.def"
-gds   = "build/b0/tfu_top/8_3_final.gds"
+def   = "build/b0/tfu_top/$b0_stage.def"
+gds   = "build/b0/tfu_top/$b0_stage.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

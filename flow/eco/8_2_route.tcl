@@ -40,6 +40,21 @@ foreach name $changed {
   }
 }
 
+# At the top, the port-bus wires over the slices keep the tracks of the
+# port-track stage (8_0): while the router works, the blockages of that
+# stage stand again over every other track, so that a port net routed again
+# can only take its own.
+set blockages {}
+if {[info exists ::env(PORT_TRACK_PLAN)] && $::env(PORT_TRACK_PLAN) ne ""} {
+  source $::env(PORT_TRACK_PLAN)
+  set m6 [[ord::get_db_tech] findLayer M6]
+  foreach entry $port_track_blockages {
+    lassign $entry region x0 y0 x1 y1
+    lappend blockages [odb::dbObstruction_create $block $m6 $x0 $y0 $x1 $y1]
+  }
+  puts "M6 blockages of the port tracks: [llength $blockages]"
+}
+
 global_route -start_incremental
 set unwired 0
 dict for {name net} $touched {
@@ -69,6 +84,16 @@ for {set call 1} {$call <= 3} {incr call} {
 }
 if {$drc_count > 0} {
   utl::error FLW 32 "$drc_count router violations after the incremental route"
+}
+if {[llength $blockages] > 0} {
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  detailed_route -check_only -output_drc $reports/8_2_final_drc.rpt -verbose 1
+  set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/8_2_final_drc.rpt]]
+  if {$drc_count > 0} {
+    utl::error FLW 33 "$drc_count router violations once the port-track blockages are gone"
+  }
 }
 
 write_db $results/8_2_route.odb

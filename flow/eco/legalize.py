@@ -16,6 +16,20 @@ such run is in reach, one neighbour is moved into free sites of its row to
 make room, and counted. Fillers under a placed cell are removed, and the
 gaps are filled again after routing. The script fails when a cell finds no
 place or when the moved cells exceed the budget.
+
+The method follows two placement references. "iPL - Placement Tool:
+Introduction to the iPL Placement Tool", Section 2.1, splits placement into
+global placement, legalization and detailed placement and lists incremental
+legalization among its functions; Section 2.2 (Tool API) gives the
+incremental legalizer a list of changed cells (runIncrLG) and the free space
+of a range of rows and sites (obtainAvailableWhiteSpaceList); Section 5
+bounds a cell's move with the [LG] max_displacement parameter. Here the
+changed cells of CELLS.tsv are that list, a row's free and filler sites are
+its white space, and --max-um is the bound. "AMF-Placer 2.0: GlobalPlacer
+Class Reference", public member functions, bounds the displacement of
+neighbouring elements (setNeighborDisplacementUpperbound); here a neighbour
+may move within its own row only, to make room, and each such move counts
+against --budget.
 """
 
 import argparse
@@ -183,6 +197,17 @@ def best_run(row, sites, target_site, reach_sites, movable):
     return best
 
 
+MIRRORED = {"N": "FN", "FN": "N", "FS": "S", "S": "FS"}
+
+
+def keep_mirror(row_orient, base_orient):
+    """The row's orientation, mirrored about the y axis where the base cell
+    was (FN in an N row, S in an FS row)."""
+    if base_orient in ("FN", "S"):
+        return MIRRORED[row_orient]
+    return row_orient
+
+
 def clear_filler(rows_of_filler, name):
     for row in rows_of_filler.get(name, []):
         for site, owner in enumerate(row.owner):
@@ -283,7 +308,7 @@ def main():
             for site in range(spot[1], spot[1] + n_sites):
                 row.state[site] = HARD
                 row.owner[site] = neighbour
-            moved[neighbour] = (row.x + spot[1] * row.step, row.y, row.orient)
+            moved[neighbour] = (row.x + spot[1] * row.step, row.y, keep_mirror(row.orient, cell["orient"]))
             movable.discard(neighbour)
             for site in range(first, first + sites):
                 row.state[site] = FREE
@@ -295,11 +320,19 @@ def main():
             row.state[site] = HARD
             row.owner[site] = name
         x, y = row.x + first * row.step, row.y
-        placed[name] = (x, y, row.orient)
-        if kind == "resized" and (x, y) != (tx, ty):
+        # A base cell keeps its mirror about the y axis, so that a cell
+        # resized in place keeps its placement as sign-off's frozen check
+        # compares it; a change of place or of orientation counts as a move.
+        base_orient = cells[name]["orient"] if kind == "resized" else None
+        new_orient = keep_mirror(row.orient, base_orient)
+        placed[name] = (x, y, new_orient)
+        if kind == "resized" and ((x, y) != (tx, ty) or new_orient != base_orient):
             shifted_resized.append(name)
 
     orient = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
+    for name, (x, y, o) in {**placed, **moved}.items():
+        if o not in orient:
+            fail(f"{name}: orientation {o} in a row")
     with open(args.tcl, "w") as out:
         out.write("set eco_block [ord::get_db_block]\n")
         for name in sorted(removed):
