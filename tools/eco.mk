@@ -28,7 +28,7 @@ define run_eco
 	@start=$$(date +%s); \
 	$(STAGE_ENV_$(1)) $(ECO_ENV_$(1)) $(ECO_MARGINS) \
 	RESULTS_DIR=$(B0_DIR)/$(1) SDC_FILE=constraints/b0/$(1).sdc \
-	BASE_DB=$(BUILD)/$(1)/6_final.odb SPEF_SS=$(call base_spef,$(1),SS) SPEF_FF=$(call base_spef,$(1),FF) \
+	BASE_DB=$(ECO_BASE_DB_$(1)) SPEF_SS=$(call base_spef,$(1),SS) SPEF_FF=$(call base_spef,$(1),FF) \
 	FAST_LIB_FILES="$(LIBS_FF)" FILL_CELLS="$(FILL_CELLS)" $(3) \
 	$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/eco/$(2).tcl \
 	  > $(B0_DIR)/$(1)/logs/$(2)$(4).log 2>&1 || \
@@ -40,7 +40,58 @@ endef
 # reads the long port nets over the slices 25 to 30 ps slower than the
 # flow's, mostly from coupling. A run of the parasitics group alone, in a
 # folder of its own, gives it.
-base_spef = $(B0_DIR)/$(1)/base_signoff/parasitics/$(2).spef
+base_spef = $(ECO_SIGNOFF_DIR_$(1))/parasitics/$(2).spef
+
+# The slice's edits start from its frozen base. The top's start from the
+# port-track stage (8_0), which routes the port-bus wires over the slices
+# again on tracks of their own, and read sign-off's extraction of it: a run
+# of the B0 configuration's parasitics group on the 8_0 layout.
+ECO_BASE_DB_tfu_slice     = $(BUILD)/tfu_slice/6_final.odb
+ECO_BASE_DB_tfu_top       = $(B0_DIR)/tfu_top/8_0_tracks.odb
+ECO_SIGNOFF_DIR_tfu_slice = $(B0_DIR)/tfu_slice/base_signoff
+ECO_SIGNOFF_DIR_tfu_top   = $(B0_DIR)/tfu_top/tracks_signoff
+
+# Port tracks: the plan from the base DEF, then the stage on the base. A net
+# routed over LONGER_UM longer than written is written and routed again.
+PORT_TRACK_ARGS = --pin-strip 4.5 --spine-strip 10
+PORT_TRACK_ENV  = LONGER_UM=10
+
+$(B0_DIR)/tfu_top/tracks.inputs: FORCE
+	$(call stamp,flow/eco/port_tracks.py flow/eco/8_0_tracks.tcl,$(PORT_TRACK_ARGS) $(PORT_TRACK_ENV))
+
+$(B0_DIR)/tfu_top/8_0_plan.tcl: $(BUILD)/tfu_top/6_final.def $(SLICE_VIEWS)/tfu_slice.lef flow/eco/port_tracks.py \
+    $(B0_DIR)/tfu_top/tracks.inputs
+	@mkdir -p $(B0_DIR)/tfu_top/reports $(B0_DIR)/tfu_top/logs
+	@echo "tfu_top: B0 port-track plan"
+	@$(PYTHON) flow/eco/port_tracks.py --def $< --slice-lef $(SLICE_VIEWS)/tfu_slice.lef $(PORT_TRACK_ARGS) \
+	  --tcl $@.new --report $(B0_DIR)/tfu_top/reports/8_0_base_tracks.tsv \
+	  --summary $(B0_DIR)/tfu_top/reports/8_0_plan.txt > $(B0_DIR)/tfu_top/logs/8_0_plan.log 2>&1 || \
+	  { tail -n 20 $(B0_DIR)/tfu_top/logs/8_0_plan.log; exit 1; }
+	@mv $@.new $@
+
+$(B0_DIR)/tfu_top/8_0_tracks.odb $(B0_DIR)/tfu_top/8_0_tracks.def &: $(BUILD)/tfu_top/6_final.odb \
+    $(B0_DIR)/tfu_top/8_0_plan.tcl flow/eco/8_0_tracks.tcl
+	$(call run_eco,tfu_top,8_0_tracks,BASE_DB=$(BUILD)/tfu_top/6_final.odb $(PORT_TRACK_ENV))
+	@$(PYTHON) flow/eco/port_tracks.py --def $(B0_DIR)/tfu_top/8_0_tracks.def --slice-lef $(SLICE_VIEWS)/tfu_slice.lef \
+	  $(PORT_TRACK_ARGS) --report $(B0_DIR)/tfu_top/reports/8_0_tracks.tsv \
+	  --summary $(B0_DIR)/tfu_top/reports/8_0_tracks.txt > $(B0_DIR)/tfu_top/logs/8_0_report.log 2>&1 || \
+	  { tail -n 20 $(B0_DIR)/tfu_top/logs/8_0_report.log; exit 1; }
+
+$(B0_DIR)/tfu_top/8_0_tracks.odb: $(B0_SLICE_VIEWS)/tfu_slice.lef $(B0_SLICE_VIEWS)/tfu_slice_SS.lib \
+                                  $(B0_SLICE_VIEWS)/tfu_slice_FF.lib
+
+$(B0_DIR)/tfu_top/8_0_tracks.gds: $(B0_DIR)/tfu_top/8_0_tracks.def flow/common/6_gds.py $(B0_DIR)/tfu_slice/8_3_final.gds
+	@echo "tfu_top: B0 8_0 gds"
+	@$(STAGE_ENV_tfu_top) $(ECO_ENV_tfu_top) GDS_FILES="$(CELL_GDS) $(B0_GDS_FILES_tfu_top)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  $(PYTHON) flow/common/6_gds.py $< $@ > $(B0_DIR)/tfu_top/logs/8_0_gds.log 2>&1 || \
+	  { tail -n 20 $(B0_DIR)/tfu_top/logs/8_0_gds.log; exit 1; }
+
+$(B0_DIR)/tfu_top/tracks_signoff/parasitics/SS.spef: $(B0_DIR)/tfu_top/8_0_tracks.def $(B0_DIR)/tfu_top/8_0_tracks.gds \
+    signoff/tfu_top_b0.toml signoff/tfu_top.common.toml $(foreach c,$(VIEW_CORNERS),$(B0_SLICE_VIEWS)/tfu_slice_$(c).lib)
+	@echo "tfu_top: 8_0 parasitics by sign-off"
+	@signoff run signoff/tfu_top_b0.toml -D b0_stage=8_0_tracks --only parasitics --out $(B0_DIR)/tfu_top/tracks_signoff \
+	  > $(B0_DIR)/tfu_top/logs/tracks_parasitics.log 2>&1 || { tail -n 20 $(B0_DIR)/tfu_top/logs/tracks_parasitics.log; exit 1; }
+	@test -s $@ && test -s $(B0_DIR)/tfu_top/tracks_signoff/parasitics/FF.spef
 
 $(B0_DIR)/%/base_signoff/parasitics/SS.spef: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds \
                                              signoff/%.toml signoff/%.common.toml
@@ -54,12 +105,18 @@ $(B0_DIR)/%/base_signoff/parasitics/SS.spef: $(BUILD)/%/6_final.odb $(BUILD)/%/6
 $(B0_DIR)/%/eco.inputs: FORCE
 	$(call stamp,flow/eco/legalize.py constraints/b0/$*.sdc,$(ECO_ENV_$*) $(ECO_MARGINS))
 
-$(B0_DIR)/%/8_1_edit.odb: $(BUILD)/%/6_final.odb $(B0_DIR)/%/base_signoff/parasitics/SS.spef $(B0_DIR)/%/eco.inputs flow/eco/8_1_edit.tcl \
-                          flow/eco/legalize.py constraints/b0/%.sdc
+$(B0_DIR)/%/8_1_edit.odb: $(B0_DIR)/%/eco.inputs flow/eco/8_1_edit.tcl flow/eco/legalize.py constraints/b0/%.sdc
 	$(call run_eco,$*,8_1_edit)
 
+$(B0_DIR)/tfu_slice/8_1_edit.odb: $(ECO_BASE_DB_tfu_slice) $(call base_spef,tfu_slice,SS)
+$(B0_DIR)/tfu_top/8_1_edit.odb: $(ECO_BASE_DB_tfu_top) $(call base_spef,tfu_top,SS)
+
 $(B0_DIR)/%/8_2_route.odb: $(B0_DIR)/%/8_1_edit.odb flow/eco/8_2_route.tcl
-	$(call run_eco,$*,8_2_route)
+	$(call run_eco,$*,8_2_route,$(ROUTE_PLAN_$*))
+
+# The top's incremental route keeps the port tracks.
+ROUTE_PLAN_tfu_top = PORT_TRACK_PLAN=$(B0_DIR)/tfu_top/8_0_plan.tcl
+$(B0_DIR)/tfu_top/8_2_route.odb: $(B0_DIR)/tfu_top/8_0_plan.tcl
 
 $(B0_DIR)/%/8_3_final.odb $(B0_DIR)/%/8_3_final.def: $(B0_DIR)/%/8_2_route.odb flow/eco/8_3_final.tcl
 	$(call run_eco,$*,8_3_final)
