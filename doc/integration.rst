@@ -199,17 +199,29 @@ File                  Content
                       of RC rules, so the three files differ only in their
                       headers)
 ``LEVEL.v``           routed netlist; the top instantiates ``tfu_slice``
-``LEVEL_func.sdc``    constraints of the functional mode, with the project's own
-                      files read in line; ``LEVEL_shift.sdc`` for shift mode
+``LEVEL_func_SS.sdc`` constraints of the functional mode at SS, likewise
+                      ``_TT``, ``_FF`` and ``LEVEL_shift_*.sdc`` for shift
+                      mode, with the project's own files read in line and each
+                      port budget written against the register clock pin that
+                      sign-off took for the mean clock arrival at that corner
 ``LEVEL.odb``,        routed database and its DEF
 ``LEVEL.def``
 ``tfu_top_views_*.sdc``  the constraints the top's views were written from
                       (without ``set_driving_cell``)
 ====================  ==========================================================
 
-The constraints still read ``sdc.tcl`` of the sign-off command for its
-helper procedures; a chip flow without that command needs those procedures
-or must drop the line. The views were written from constraints without
+The project's constraints count each port budget from the mean clock
+arrival at the level's registers, through a helper of the sign-off command
+that picks a register clock pin as the reference in each session. The
+hand-off copies read without that command: ``flow/handoff/sdc_resolve.py``
+leaves out the line that reads the helper and writes each budget as
+``-clock CLOCK -reference_pin [get_pins {PIN}]``, with the pin that the
+revision's sign-off run used at that corner (its
+``timing/MODE/CORNER/effective.sdc``). The pin differs between corners, so
+there is one file a corner. The script fails when sign-off's constraints
+give a clock no pin or more than one (seen to fail on both, run 026).
+``make handoff`` therefore needs the sign-off runs of the revision's
+configurations in their default folders first. The views were written from constraints without
 ``set_driving_cell``, because a timing model counts the driving cell into
 every arc. The chip's own drivers therefore come on top of the Liberty
 arcs.

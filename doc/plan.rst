@@ -655,6 +655,33 @@ enter the spine. The east column carries the most, 577 ``bvh_in`` and 575 L2
 wires (1,152), against about 4,100 M6 tracks over the die height. The top's
 pins are listed by edge in the Lilypad-TFU Integration Notes, Section 4.
 
+7.4.1 Pin windows and strap bands over the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a slice the top's M8 straps stand 1.86 um apart (a VSS and a VDD strap
+in each 3.72 um, Section 7.5), and along each strap a via stack drops to
+every M5 strap of the slice, 4.32 um apart. Each stack lands 0.168 x
+0.624 um of M6, and a wire keeps the wide-metal spacing of 0.072 um from it,
+so each strap blocks a band of 12 to 13 of the 29 M6 tracks of its period
+(64 nm pitch) at every column of stacks. The other tracks are free over the
+whole slice width: 1,150 of the 2,025 M6 tracks over a slice (57%), 16.5 a
+strap period, and 1,163 (16.7) over the south-east slice (run 026, the port
+track plan).
+
+The A0 pins of the pass-through and L2 buses stand three tracks apart
+(0.192 um), with no regard to the bands: 9.7 pins a strap period, of which
+about four lie in a band. A wire whose pin is in a band cannot run straight
+on its pin's track, and a wire with an empty track on each side needs
+2 x 9.7 - 1 = 18.4 tracks a period, against the 16.5 free. The B0 ECO
+therefore spreads the wires from their pins onto the free tracks and takes
+the free tracks above and below the pin windows too: wires move up to
+9.5 um from their pins, with jogs at both ends (Section 10). This is a known
+limit of the A0 pins. A derivative with new pins would place each port-bus
+pin on a free track and give a bus at most eight pins a strap period, with
+an empty track between wires, which for the 577 pass-through inputs asks for
+about 134 um of edge: the pass-through would take more of its edge than the
+121.8 um between its window's ends, or share it with the L2 buses.
+
 7.5 Power grid
 --------------
 
@@ -930,20 +957,58 @@ and a frozen table naming the A0 database. Its netlist is proved equal to the
 frozen RTL. The before-and-after table of worst hold slack, worst transition
 and setup WNS for each level is part of the hand-off.
 
-As built (run 024), the edits are judged on sign-off's own extraction of the
-frozen base, since the flow's extraction reads the long port nets over the
-slices 25 to 30 ps faster and missed nine hold ends at the top's hit inputs.
-The before-figures by class (run 022) set the work: in the slice, 93 delay
+As built (run 026), the top's ECO begins with a metal-only stage on its
+frozen base, the port-track stage (8_0), and the edits follow on sign-off's
+extraction of its result; the slice's edits are judged on sign-off's
+extraction of its frozen base, as in run 024, since the flow's extraction
+reads the long port nets over the slices 25 to 30 ps faster. The
+before-figures by class (run 022) set the work: in the slice, 93 delay
 cells over 110 ps (a buffer behind each, since resizing a delay cell would
 undo its hold) and one scan shift end; at the top, two hit inputs and the
 port nets over the slices. The pass-through and SRAM-to-register classes
 kept their hold under the B0 uncertainty in this database, so no Vt swap
-upstream was needed there. The port nets over the slices are the one class
-that the ECO cannot reach: an input is driven by the constraints' driving
-cell and an output by the largest buffer at the spine's edge, no row stands
-between the edge pin and the spine, the router keeps no wider wire on M6 and
-M7, and twice the spacing made the router detour those nets. They stay open
-in the B0 top's sign-off, with figures and cause in the pending list.
+upstream was needed there.
+
+The port-track stage answers the one class that edits of cells could not
+reach: the port nets that cross a slice, which missed the B0 transition of
+110 ps at 35 pins at SS in release 1.0 (worst 129.8 ps). Their drivers are
+the constraints' driving cell or the largest buffer at the spine's edge, and
+no row stands between the edge pin and the spine. Their wires had jogged
+round the via landings of the grid's straps (Section 7.4.1) onto the tracks
+next to their neighbours, with up to 135 um of neighbour at minimum pitch,
+and sign-off read about 88% of their capacitance as coupling. The stage gives
+every port-bus wire that crosses a slice (``bvh_in``, ``bvh_out``,
+``l2_fill``, ``l2_req``; 1,729 nets) a free M6 track with an empty track on
+each side, in the order of the pins, and writes its wire whole by script:
+from the pin onto a free track near it, over the slice on its own track,
+and at the spine down to the net's own wires below M6. Jogs stand between
+columns of landings, clear of each other and of the supply stacks. The
+router then parts what the written wires meet at the spine, and routes
+again 26 spine nets that had reached over a slice; while it works, M6
+blockages as wide as a wire stand on every other track over the slices, and
+they stand again in the ECO's incremental route. After the stage, no port
+net has more than 13.3 um of neighbour at minimum pitch over a slice. Pins,
+floorplan, grid, macros, clock tree and placed cells stay as they are. The
+wide-wire and double-spacing trials of run 024 are not used.
+
+The edits then added 2 cells and resized 6 (16 more swapped at the same
+width) at the top. New and resized cells are placed by ``legalize.py``,
+which follows two placement references: "iPL - Placement Tool:
+Introduction to the iPL Placement Tool", Section 2.1, which separates
+legalization from global and detailed placement and names incremental
+legalization, Section 2.2 (the incremental legalizer's list of changed cells
+and free space of rows and sites) and Section 5 (the ``[LG]
+max_displacement`` bound); and "AMF-Placer 2.0: GlobalPlacer Class
+Reference", public member functions (the bound on the displacement of
+neighbouring elements). Here the changed cells are placed on free or filler
+sites within 20 um of their targets, a neighbour may give way within its
+own row, and every cell whose place or orientation changes counts against
+the move budget. Sign-off's frozen check counts a change of orientation as a
+move: in release 1.0 it counted 2 moved cells at the B0 top where the
+legalizer counted 1, because a cell resized in place (``load_slew6117``,
+BUFx5 to BUFx2) had been set to its row's orientation R0 from its mirrored
+MY. The legalizer now keeps a resized cell's mirror and counts a change of
+orientation, and its count equals sign-off's (1 at the B0 top, run 026).
 
 11 RTL freeze
 =============

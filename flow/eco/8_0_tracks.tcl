@@ -61,26 +61,7 @@ foreach name $port_track_nets {
 }
 puts "nets routed again: $ripped"
 
-# The written wires, whole from pin to cell, since the router routes a net
-# with a loose end anew. Each segment (S), via (V) and patch (R) is a path
-# of its own, as the router writes them.
-proc write_wire {block tech name items} {
-  set net  [$block findNet $name]
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  foreach item $items {
-    lassign $item kind layer x y a b c d
-    $encoder newPath [$tech findLayer $layer] ROUTED
-    $encoder addPoint $x $y
-    switch $kind {
-      S { $encoder addPoint $a $b }
-      V { $encoder addTechVia [$tech findVia $a] }
-      R { $encoder addRect $a $b $c $d }
-    }
-  }
-  $encoder end
-}
+source flow/eco/port_wires.tcl
 
 set written 0
 foreach {name items} $port_track_wires {
@@ -94,58 +75,15 @@ global_route -end_incremental -allow_congestion
 # Detailed route, then the blockages go
 # ----------------------------------------------------------------------------
 
-proc route_clean {reports} {
-  for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $reports/8_0_drc.rpt -verbose 1
-    set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/8_0_drc.rpt]]
-    puts "router violations left after call $call: $drc_count"
-    if {$drc_count == 0} {
-      break
-    }
-  }
-  return $drc_count
-}
-
-# Nets whose routed wire is longer than the written one by more than
-# LONGER_UM went round a knot that the router parted at their spine end.
-# They are written again, onto the wires the router moved meanwhile, and
-# routed again, twice at most.
-proc long_nets {block lengths} {
-  set long {}
-  foreach {name length} $lengths {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [$wire getLength] > $length + $::env(LONGER_UM) * 1000} {
-      lappend long $name
-    }
-  }
-  return $long
-}
-
-set drc_count [route_clean $reports]
+set drc_count [route_clean $reports 8_0_drc]
 set retried {}
-for {set round 1} {$round <= 2 && $drc_count == 0} {incr round} {
-  set long [long_nets $block $port_track_lengths]
-  puts "round $round: [llength $long] nets longer than written by over $::env(LONGER_UM) um: $long"
-  if {[llength $long] == 0} {
-    break
-  }
-  lappend retried {*}$long
-  set items [dict create {*}$port_track_wires]
-  global_route -start_incremental
-  foreach name $long {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    write_wire $block $tech $name [dict get $items $name]
-  }
-  global_route -end_incremental -allow_congestion
-  set drc_count [route_clean $reports]
+if {$drc_count == 0} {
+  set retried [rewrite_long $block $tech $reports 8_0_drc $port_track_wires $port_track_lengths]
+  set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/8_0_drc.rpt]]
 }
-set still_long [long_nets $block $port_track_lengths]
 set out [open $reports/8_0_long.rpt w]
-puts $out "written again: [lsort -unique $retried]"
-puts $out "longer than written by over $::env(LONGER_UM) um at the end: $still_long"
+puts $out "written again: $retried"
+puts $out "longer than written by over $::env(LONGER_UM) um at the end: [long_nets $block $port_track_lengths]"
 close $out
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage

@@ -66,6 +66,24 @@ proc hold_delay_cells {block} {
 }
 hold_delay_cells $block
 
+# At the top, the port-bus nets over the slices stand on the tracks of the
+# port-track stage (8_0). A resized driver that the legalizer shifts takes
+# its port net off its track and the port nets beside it make way with
+# detours (run 026), so these nets and the cells on them stay as they are.
+if {[info exists ::env(PORT_TRACK_PLAN)] && $::env(PORT_TRACK_PLAN) ne ""} {
+  source $::env(PORT_TRACK_PLAN)
+  set kept 0
+  foreach {name target} $port_track_targets {
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port-track nets kept: [expr {[llength $port_track_targets] / 2}], with $kept cell pins"
+}
+
 # The scan enable is held by case analysis, which the repair would leave
 # out, so its tree is judged with the case analysis lifted, as in the base
 # flow. The scan flops' SI checks stay timed under the case analysis.

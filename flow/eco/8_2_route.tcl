@@ -45,8 +45,14 @@ foreach name $changed {
 # stage stand again over every other track, so that a port net routed again
 # can only take its own.
 set blockages {}
+set port_lengths {}
 if {[info exists ::env(PORT_TRACK_PLAN)] && $::env(PORT_TRACK_PLAN) ne ""} {
+  source flow/eco/port_wires.tcl
   source $::env(PORT_TRACK_PLAN)
+  # Each port net's length before the route, as the 8_0 stage left it.
+  foreach {name length} $port_track_lengths {
+    lappend port_lengths $name [[[$block findNet $name] getWire] getLength]
+  }
   set m6 [[ord::get_db_tech] findLayer M6]
   foreach entry $port_track_blockages {
     lassign $entry region x0 y0 x1 y1
@@ -86,6 +92,30 @@ if {$drc_count > 0} {
   utl::error FLW 32 "$drc_count router violations after the incremental route"
 }
 if {[llength $blockages] > 0} {
+  # A port net that made way for a touched net and came out over LONGER_UM
+  # longer is written again from the plan, if none of its cells changed.
+  set untouched {}
+  foreach {name length} $port_lengths {
+    if {![dict exists $touched $name]} {
+      lappend untouched $name $length
+    }
+  }
+  set retried [rewrite_long $block [ord::get_db_tech] $reports 8_2_drc $port_track_wires $untouched]
+  set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/8_2_drc.rpt]]
+  set out [open $reports/8_2_long.rpt w]
+  set touched_ports {}
+  foreach {name length} $port_lengths {
+    if {[dict exists $touched $name]} {
+      lappend touched_ports $name
+    }
+  }
+  puts $out "port nets touched by the edits: [lsort $touched_ports]"
+  puts $out "written again: $retried"
+  puts $out "longer than before by over $::env(LONGER_UM) um at the end: [long_nets $block $port_lengths]"
+  close $out
+  if {$drc_count > 0} {
+    utl::error FLW 34 "$drc_count router violations after the port nets were written again"
+  }
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
