@@ -57,7 +57,7 @@ PORT_TRACK_ARGS = --pin-strip 4.5 --spine-strip 10
 PORT_TRACK_ENV  = LONGER_UM=10
 
 $(B0_DIR)/tfu_top/tracks.inputs: FORCE
-	$(call stamp,flow/eco/port_tracks.py flow/eco/8_0_tracks.tcl,$(PORT_TRACK_ARGS) $(PORT_TRACK_ENV))
+	$(call stamp,flow/eco/port_tracks.py flow/eco/8_0_tracks.tcl flow/eco/port_wires.tcl,$(PORT_TRACK_ARGS) $(PORT_TRACK_ENV))
 
 $(B0_DIR)/tfu_top/8_0_plan.tcl: $(BUILD)/tfu_top/6_final.def $(SLICE_VIEWS)/tfu_slice.lef flow/eco/port_tracks.py \
     $(B0_DIR)/tfu_top/tracks.inputs
@@ -106,17 +106,17 @@ $(B0_DIR)/%/eco.inputs: FORCE
 	$(call stamp,flow/eco/legalize.py constraints/b0/$*.sdc,$(ECO_ENV_$*) $(ECO_MARGINS))
 
 $(B0_DIR)/%/8_1_edit.odb: $(B0_DIR)/%/eco.inputs flow/eco/8_1_edit.tcl flow/eco/legalize.py constraints/b0/%.sdc
-	$(call run_eco,$*,8_1_edit)
+	$(call run_eco,$*,8_1_edit,$(ROUTE_PLAN_$*))
 
 $(B0_DIR)/tfu_slice/8_1_edit.odb: $(ECO_BASE_DB_tfu_slice) $(call base_spef,tfu_slice,SS)
-$(B0_DIR)/tfu_top/8_1_edit.odb: $(ECO_BASE_DB_tfu_top) $(call base_spef,tfu_top,SS)
+$(B0_DIR)/tfu_top/8_1_edit.odb: $(ECO_BASE_DB_tfu_top) $(call base_spef,tfu_top,SS) $(B0_DIR)/tfu_top/8_0_plan.tcl
 
 $(B0_DIR)/%/8_2_route.odb: $(B0_DIR)/%/8_1_edit.odb flow/eco/8_2_route.tcl
 	$(call run_eco,$*,8_2_route,$(ROUTE_PLAN_$*))
 
 # The top's incremental route keeps the port tracks.
-ROUTE_PLAN_tfu_top = PORT_TRACK_PLAN=$(B0_DIR)/tfu_top/8_0_plan.tcl
-$(B0_DIR)/tfu_top/8_2_route.odb: $(B0_DIR)/tfu_top/8_0_plan.tcl
+ROUTE_PLAN_tfu_top = PORT_TRACK_PLAN=$(B0_DIR)/tfu_top/8_0_plan.tcl $(PORT_TRACK_ENV)
+$(B0_DIR)/tfu_top/8_2_route.odb: $(B0_DIR)/tfu_top/8_0_plan.tcl flow/eco/port_wires.tcl
 
 $(B0_DIR)/%/8_3_final.odb $(B0_DIR)/%/8_3_final.def: $(B0_DIR)/%/8_2_route.odb flow/eco/8_3_final.tcl
 	$(call run_eco,$*,8_3_final)
