@@ -19,14 +19,18 @@ ECO_ENV_tfu_top = MOVE_BUDGET=786 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
   FAST_MACRO_LIB_FILES="$(filter-out $(SLICE_VIEWS)/%,$(FAST_MACRO_LIBS_tfu_top)) $(B0_SLICE_VIEWS)/tfu_slice_FF.lib"
 
 # Hold is repaired to 1.5 ps, which leaves room for sign-off's extraction
-# and for the slice's hold in flat timing. Transition keeps 5% in hand.
-ECO_MARGINS = HOLD_MARGIN_PS=1.5 SETUP_MARGIN_PS=5 SLEW_MARGIN_PCT=5 MAX_MOVE_UM=20
+# and for the slice's hold in flat timing. At the top the edits' own routes
+# change the extraction that they were judged on more, and 1.5 ps left one
+# hit input at -0.1 ps in sign-off (run 026): the top repairs to 3 ps.
+# Transition keeps 5% in hand.
+ECO_MARGINS_tfu_slice = HOLD_MARGIN_PS=1.5 SETUP_MARGIN_PS=5 SLEW_MARGIN_PCT=5 MAX_MOVE_UM=20
+ECO_MARGINS_tfu_top   = HOLD_MARGIN_PS=3 SETUP_MARGIN_PS=5 SLEW_MARGIN_PCT=5 MAX_MOVE_UM=20
 
 # run_eco: level, stage script, extra environment, log suffix
 define run_eco
 	@mkdir -p $(B0_DIR)/$(1)/logs $(B0_DIR)/$(1)/reports
 	@start=$$(date +%s); \
-	$(STAGE_ENV_$(1)) $(ECO_ENV_$(1)) $(ECO_MARGINS) \
+	$(STAGE_ENV_$(1)) $(ECO_ENV_$(1)) $(ECO_MARGINS_$(1)) \
 	RESULTS_DIR=$(B0_DIR)/$(1) SDC_FILE=constraints/b0/$(1).sdc \
 	BASE_DB=$(ECO_BASE_DB_$(1)) SPEF_SS=$(call base_spef,$(1),SS) SPEF_FF=$(call base_spef,$(1),FF) \
 	FAST_LIB_FILES="$(LIBS_FF)" FILL_CELLS="$(FILL_CELLS)" $(3) \
@@ -103,7 +107,7 @@ $(B0_DIR)/%/base_signoff/parasitics/SS.spef: $(BUILD)/%/6_final.odb $(BUILD)/%/6
 
 # The ECO's settings count as an input: a change reruns the edits.
 $(B0_DIR)/%/eco.inputs: FORCE
-	$(call stamp,flow/eco/legalize.py constraints/b0/$*.sdc,$(ECO_ENV_$*) $(ECO_MARGINS))
+	$(call stamp,flow/eco/legalize.py constraints/b0/$*.sdc,$(ECO_ENV_$*) $(ECO_MARGINS_$*))
 
 $(B0_DIR)/%/8_1_edit.odb: $(B0_DIR)/%/eco.inputs flow/eco/8_1_edit.tcl flow/eco/legalize.py constraints/b0/%.sdc
 	$(call run_eco,$*,8_1_edit,$(ROUTE_PLAN_$*))
