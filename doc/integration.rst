@@ -270,23 +270,28 @@ sign-off's frozen check confirms.
 - The slice gained 165 cells: 71 hold buffers and 94 buffers behind delay
   cells whose output transition exceeded 110 ps. No base cell moved or
   changed.
-- The top gained 7 transition buffers, resized 6 cells and swapped 13 to
-  cells of the same width; the legalizer shifted one resized cell, and
-  sign-off counts 2 cells moved of a budget of 786.
-- Hold at FF went from -0.5 to +1.5 ps in the slice and from -0.2 to
-  +1.0 ps at the top under the B0 limits, with sign-off's parasitics; setup
-  kept its slack. The constraints by mode are the B0 files, which read the
-  base files unchanged and then set the hold uncertainty and the transition.
+- At the top, release 1.1 routes the port-bus wires that cross a slice
+  (``bvh_in``, ``bvh_out``, ``l2_fill``, ``l2_req``; 1,729 nets) again, each
+  on an M6 track of its own with an empty track on each side over the slice,
+  and 26 spine nets that had reached over a slice (run 026). Port pins,
+  their order and every placed cell stay as they were; a port wire now runs
+  up to 9.5 um above or below its pin over the slice and jogs back at both
+  ends. The edits then gained 61 hold buffers, resized 9
+  cells and swapped 28 to cells of the same width; no cell moved.
+- Hold at FF went from -0.5 to +1.5 ps in the slice and to +2.5 ps at
+  the top under the B0 limits, with sign-off's parasitics; setup kept its
+  slack. No pin exceeds the 110 ps data transition at any corner (release
+  1.0: 35 port pins at SS, worst 129.8 ps). The constraints by mode are the
+  B0 files, which read the base files unchanged and then set the hold
+  uncertainty and the transition.
 
 8.6 What is open or was not run
 -------------------------------
 
-- B0 top: 35 port pins at SS exceed the 110 ps data transition (worst
-  129.8 ps), 2 at TT and 1 at FF. They are the port nets that cross a slice
-  on M6 to the west and east edges. A chip that drives those inputs with a
-  stronger cell than the BUFx4 of the constraints, or places its receivers
-  close to the edge, takes part of that back; the figures are those of the
-  constraints as written.
+- The port wires over the slices pass the 110 ps transition with the
+  BUFx4 driving cell and 10 fF load of the constraints. A chip that drives
+  those inputs more weakly, or loads the outputs more, should time them
+  again with its own drivers.
 - DRC of the top (both revisions): two M4 rules stand open as tool rows at
   the slices' memory pins, which the own check ``nested_boxes`` places and
   finds every marker on.

@@ -991,8 +991,11 @@ net has more than 13.3 um of neighbour at minimum pitch over a slice. Pins,
 floorplan, grid, macros, clock tree and placed cells stay as they are. The
 wide-wire and double-spacing trials of run 024 are not used.
 
-The edits then added 2 cells and resized 6 (16 more swapped at the same
-width) at the top. New and resized cells are placed by ``legalize.py``,
+The edits then added 61 hold buffers and resized 9 cells (28 more swapped
+at the same width) at the top, and leave the port-track nets and the cells
+on them as they are, since a resized driver that the legalizer shifts takes
+its port net and its neighbours off their tracks (run 026). The top repairs
+hold to 3 ps, the slice to 1.5 ps. New and resized cells are placed by ``legalize.py``,
 which follows two placement references: "iPL - Placement Tool:
 Introduction to the iPL Placement Tool", Section 2.1, which separates
 legalization from global and detailed placement and names incremental
@@ -1008,7 +1011,8 @@ move: in release 1.0 it counted 2 moved cells at the B0 top where the
 legalizer counted 1, because a cell resized in place (``load_slew6117``,
 BUFx5 to BUFx2) had been set to its row's orientation R0 from its mirrored
 MY. The legalizer now keeps a resized cell's mirror and counts a change of
-orientation, and its count equals sign-off's (1 at the B0 top, run 026).
+orientation, and its count equals sign-off's: 1 and 1 in a first B0 of run
+026, where a resized cell was shifted, and 0 and 0 in the final one.
 
 11 RTL freeze
 =============
