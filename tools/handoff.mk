@@ -36,7 +36,7 @@ $(HANDOFF_DIR)/$(1)/tfu_top/tfu_top_$(2).lib: $(HO_DB_DIR_$(1))/tfu_top/$(HO_FIN
 	@mkdir -p $(HANDOFF_DIR)/$(1)/tfu_top $(HANDOFF_DIR)/logs
 	@echo "hand-off $(1) tfu_top views $(2)"
 	@$(PYTHON) flow/handoff/sdc_resolve.py --sdc $(call ho_mode_sdc,$(1),tfu_top,func) \
-	  --effective $(call ho_effective,$(1),tfu_top,func,$(2)) --run "$(HANDOFF_RUN), $(2)" \
+	  --effective $(call ho_effective,$(1),tfu_top,func,$(2)) --run "$(HANDOFF_RUN) at $(2)" \
 	  --out $(HANDOFF_DIR)/logs/$(1)_tfu_top_func_$(2).sdc
 	@$(STAGE_ENV_tfu_top) VIEW_CORNER=$(2) LIB_FILES="$(LIBS_$(2))" FAST_LIB_FILES= \
 	  MACRO_LEFS="$(filter-out $(SLICE_VIEWS)/%,$(MACRO_LEFS_tfu_top)) $(HO_SLICE_VIEWS_$(1))/tfu_slice.lef" \
@@ -91,7 +91,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/manifest.tsv: $(foreach e,$(call ho_entries,$(1),$(2)),
 	@$(foreach e,$(call ho_entries,$(1),$(2)),\
 	  $(if $(findstring +sdc_resolve.py|,$(e)),\
 	    $(PYTHON) flow/handoff/sdc_resolve.py --sdc $(firstword $(subst +, ,$(word 2,$(subst |, ,$(e))))) \
-	      --effective $(word 3,$(subst |, ,$(e))) --run "$(HANDOFF_RUN), $(subst $(BUILD)/,build/,$(word 3,$(subst |, ,$(e))))" \
+	      --effective $(word 3,$(subst |, ,$(e))) --run "$(HANDOFF_RUN) from $(subst $(BUILD)/,build/,$(word 3,$(subst |, ,$(e))))" \
 	      --out $(HANDOFF_DIR)/$(1)/$(2)/$(word 1,$(subst |, ,$(e))) &&,\
 	    $(if $(filter here,$(lastword $(subst |, ,$(e)))),,cp $(word 3,$(subst |, ,$(e))) $(HANDOFF_DIR)/$(1)/$(2)/$(word 1,$(subst |, ,$(e))) &&))) true
 	@$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF_DIR)/$(1)/$(2) --revision $(1) --level $(2) --run "$(HANDOFF_RUN)" \
