@@ -28,6 +28,15 @@ HO_SLICE_VIEWS_b0 = $(B0_SLICE_VIEWS)
 HO_SLICE_SPEF_a0  = $(BUILD)/tfu_slice/7_views
 HO_SLICE_SPEF_b0  = $(B0_DIR)/tfu_slice/8_4_views
 
+# Constraints by mode and corner: the project's SDC of the mode, with each
+# port budget written against the reference pin that sign-off resolved in
+# the revision's sign-off run (build/signoff/NAME, the default --out), at
+# that corner. They read without the sign-off command.
+HO_SIGNOFF_a0 = $(1)
+HO_SIGNOFF_b0 = $(1)-b0
+ho_mode_sdc   = $(HO_SDC_DIR_$(1))/$(2)$(if $(filter shift,$(3)),_shift).sdc
+ho_effective  = $(BUILD)/signoff/$(call HO_SIGNOFF_$(1),$(2))/timing/$(3)/$(4)/effective.sdc
+
 # The top's views, one session a corner, with its revision's slice views.
 define handoff_top_views
 $(HANDOFF_DIR)/$(1)/tfu_top/tfu_top_$(2).lib: $(HO_DB_DIR_$(1))/tfu_top/$(HO_FINAL_$(1)).odb \
@@ -48,15 +57,6 @@ $(HANDOFF_DIR)/$(1)/tfu_top/tfu_top_$(2).lib: $(HO_DB_DIR_$(1))/tfu_top/$(HO_FIN
 	    { tail -n 20 $(HANDOFF_DIR)/logs/$(1)_tfu_top_$(2).log; exit 1; }
 endef
 $(foreach rev,a0 b0,$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_top_views,$(rev),$(corner)))))
-
-# Constraints by mode and corner: the project's SDC of the mode, with each
-# port budget written against the reference pin that sign-off resolved in
-# the revision's sign-off run (build/signoff/NAME, the default --out), at
-# that corner. They read without the sign-off command.
-HO_SIGNOFF_a0 = $(1)
-HO_SIGNOFF_b0 = $(1)-b0
-ho_mode_sdc   = $(HO_SDC_DIR_$(1))/$(2)$(if $(filter shift,$(3)),_shift).sdc
-ho_effective  = $(BUILD)/signoff/$(call HO_SIGNOFF_$(1),$(2))/timing/$(3)/$(4)/effective.sdc
 
 # Files of a folder that both levels share: FILE|STEP|SOURCE, with + for a
 # space in the step; SOURCE 'here' marks a file written in the folder.
