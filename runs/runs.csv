@@ -42,3 +42,8 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 025_release_1_0,2026-12-23,ee4409c,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
 025_release_1_0,2026-12-23,ee4409c,tfu_slice B0,signoff,35.8,0.0,1.5,0,0,4886.5,29504
 025_release_1_0,2026-12-23,ee4409c,tfu_top B0,signoff,58.6,0.0,1.1,0,1277,5569.0,39315
+026_port_tracks,2026-12-24,6094715,tfu_top B0,8_3_final (slack and electrical),51.7,0.0,2.5,0,,5572.0,39369
+027_release_1_1,2026-12-24,92b78d8,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
+027_release_1_1,2026-12-24,92b78d8,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
+027_release_1_1,2026-12-24,92b78d8,tfu_slice B0,signoff,35.8,0.0,1.5,0,0,4886.5,29504
+027_release_1_1,2026-12-24,92b78d8,tfu_top B0,signoff,51.7,0.0,2.5,0,1389,5572.0,39369

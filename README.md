@@ -26,20 +26,21 @@ in the top itself, so the two rows stand as tool faults and the own check
 top and finds every marker on them, in each of three DRC draws. Flat timing
 of the whole unit passes in both modes at SS and FF.
 
-**B0 is signed off for the slice and not for the top.** `tfu_slice-b0`
-gives SIGNOFF PASS (29 checks, run 024). `tfu_top-b0` passes 28 checks, its
-frozen table and its goals among them, and fails two: DRC, with the same two
-tool rows as A0, and electrical, where 35 pins at SS (worst 129.8 ps), 2 at
-TT (113.1 ps) and 1 at FF (110.6 ps) exceed the 110 ps data transition. Those
-are port nets that cross a slice on M6 for 107 to 124 um with no row for a
-buffer between the edge pin and the spine: 31 inputs driven by the
-constraints' BUFx4 driving cell and 4 outputs driven by the largest buffers.
-The pins and the floorplan are frozen, the router keeps no wider wire on M6
-and M7, and twice the spacing made it detour the nets (run 024). Flat timing
-of B0 passes in both modes at SS and FF. Equivalence of both B0 netlists to
-the frozen RTL was proved by the sign-off command and by the equivalence checker, and all 13
-own checks pass on B0. Every open item stands in `signoff/pending` with its
-figure and cause.
+**B0 is signed off for the slice; the top is open only on the two DRC tool
+rows.** `tfu_slice-b0` gives SIGNOFF PASS (run 027). `tfu_top-b0` passes
+every other check, electrical, slack, its frozen table and its goals among
+them, and stands OPEN on DRC with the same two tool rows as A0 (run 027).
+Release 1.0 had 35 pins over the 110 ps data transition at SS (worst
+129.8 ps) on the port nets that cross a slice; those wires had jogged round
+the via landings of the grid's straps onto the tracks next to their
+neighbours. The B0 ECO now begins at the top with a metal-only stage that
+writes each of the 1,729 port-bus wires over the slices onto a free M6
+track of its own, with an empty track on each side, and no pin exceeds the
+limit at any corner (run 026). Flat timing of B0 passes in both modes at SS
+and FF. Equivalence of both B0 netlists to the frozen RTL was proved by the
+sign-off command and by the equivalence checker, and all 13 own checks pass
+on B0. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 **Base freeze.** The base (A0) database is frozen at commit a00b2e2, where a
 clean-checkout `make signoff` gave SIGNOFF PASS for `tfu_slice`, SIGNOFF OPEN
@@ -50,23 +51,36 @@ database; a change to them needs a reason from a report or a failing test,
 recorded in `runs/`. B0 is an ECO script on that database (`make b0`, the
 scripts under `flow/eco/`).
 
-**Release 1.0 is commit ee4409c** (run 025). A clean-checkout `make
+**Release 1.1 is commit 92b78d8** (run 027). A clean-checkout `make
+signoff` of it rebuilt A0 byte for byte as runs 021 and 025 and B0 with the
+top's port-track stage, and gave SIGNOFF PASS for `tfu_slice` and
+`tfu_slice-b0`, and SIGNOFF OPEN for `tfu_top` and `tfu_top-b0`, each open
+only on the two DRC tool rows, with 13 of 13 own checks for each revision.
+`signoff run --release` passed both slices and failed both tops on exactly
+those rows. `make handoff` at 92b78d8 stopped on a quoting fault of its
+own make rule (a comma inside a make function); commit 03c6db7 mends that
+rule alone, and `make handoff` at 03c6db7 built the views of both revisions
+from the release build, with the GDS files that sign-off judged. The other
+commits after 92b78d8 change documents and records only.
+
+**Release 1.0 was commit ee4409c** (run 025). A clean-checkout `make
 signoff` of it rebuilt both levels in both revisions byte for byte as runs
 021 and 024, and gave SIGNOFF PASS for `tfu_slice` and `tfu_slice-b0`,
 SIGNOFF OPEN for `tfu_top` (open: drc, the two tool rows) and `tfu_top-b0`
 (open: drc, the same tool rows, and electrical, the transition rows above),
 and 13 of 13 own checks for each revision. `signoff run --release` passed
 both slices and failed both tops on exactly those open rows. `make handoff`
-built the views of both revisions from that checkout. The commits after
-ee4409c change documents and records only.
+built the views of both revisions from that checkout.
 
 ### Before and after the B0 ECO
 
 Worst hold slack, the transition nearest its limit (with the limit, and the
 pins over it) and setup WNS, in ps, functional mode, with sign-off's
-parasitics (run 024, `make timing_a0_base timing_a0_b0 timing_b0_b0
-TIMING_PARASITICS=signoff`). Shift mode has the same hold and transition
-figures and more setup slack.
+parasitics: A0 from run 024 (`make timing_a0_base timing_a0_b0
+TIMING_PARASITICS=signoff`), B0 from run 027 (`make timing_b0_b0
+TIMING_PARASITICS=signoff`), both with the project's own timing session on
+sign-off's extraction. Shift mode has the same hold and transition figures
+and more setup slack.
 
 | Part  | Corner | Figure     | A0, base limits | A0, B0 limits    | B0, B0 limits    |
 |-------|--------|------------|-----------------|------------------|------------------|
@@ -77,26 +91,26 @@ figures and more setup slack.
 | slice | FF     | transition | 50.6 / 60       | 50.6 / 60        | 50.6 / 60        |
 | slice | FF     | setup WNS  | 412.7           | 412.7            | 412.7            |
 | top   | SS     | worst hold | 14.4            | 9.4              | 9.4              |
-| top   | SS     | transition | 54.8 / 60       | 130.1 / 110, 39  | 130.1 / 110, 35  |
-| top   | SS     | setup WNS  | 57.6            | 57.6             | 58.3             |
-| top   | FF     | worst hold | 4.8             | -0.2             | 1.0              |
-| top   | FF     | transition | 47.3 / 60       | 110.6 / 110, 1   | 110.6 / 110, 1   |
-| top   | FF     | setup WNS  | 205.2           | 205.2            | 205.8            |
+| top   | SS     | transition | 54.8 / 60       | 130.1 / 110, 39  | 109.1 / 110, 0   |
+| top   | SS     | setup WNS  | 57.6            | 57.6             | 51.7             |
+| top   | FF     | worst hold | 4.8             | -0.2             | 1.4              |
+| top   | FF     | transition | 47.3 / 60       | 110.6 / 110, 1   | 50.8 / 60, 0     |
+| top   | FF     | setup WNS  | 205.2           | 205.2            | 201.0            |
 | flat  | SS     | worst hold | 10.4            | 5.4              | 6.0              |
-| flat  | SS     | transition | 54.8 / 60       | 130.1 / 110, 411 | 130.1 / 110, 35  |
+| flat  | SS     | transition | 54.8 / 60       | 130.1 / 110, 411 | 109.1 / 110, 0   |
 | flat  | SS     | setup WNS  | 35.7            | 35.7             | 35.7             |
 | flat  | FF     | worst hold | 4.5             | -0.5             | 1.5              |
-| flat  | FF     | transition | 50.6 / 60       | 110.6 / 110, 1   | 110.6 / 110, 1   |
-| flat  | FF     | setup WNS  | 198.4           | 198.4            | 198.7            |
+| flat  | FF     | transition | 50.6 / 60       | 110.6 / 110, 1   | 50.8 / 60, 0     |
+| flat  | FF     | setup WNS  | 198.4           | 198.4            | 195.7            |
 
-| ECO figure (run 024)           | Slice                         | Top                              |
+| ECO figure (runs 024 and 027)  | Slice                         | Top                              |
 |--------------------------------|-------------------------------|----------------------------------|
-| Cells added                    | 165 (71 hold, 94 buffers)     | 7 buffers                        |
-| Cells resized                  | 0                             | 6, and 13 same-width swaps (sign-off counts 19) |
-| Vt swaps                       | 0                             | within the 13 same-width swaps   |
-| Cells moved (budget 2%)        | 0 of 586                      | 1 by the legalizer; sign-off counts 2 of 786 |
-| Hold buffers, share of area    | 4.54% (limit 8%)              | 5.82% (limit 10%)                |
-| SLVT share of cells            | 8.8% (limit 25%)              | 10.1% (limit 25%)                |
+| Nets routed again, port tracks | none                          | 1,729 port-bus nets written on own tracks, 26 spine nets, 3,891 moved by the router at the spine ends (listed in `runs/026_rerouted_nets.txt`); sign-off counts 5,891 against the base |
+| Cells added                    | 165 (71 hold, 94 buffers)     | 61 hold buffers                  |
+| Cells resized                  | 0                             | 9, and 28 same-width swaps (sign-off counts 37) |
+| Cells moved (budget 2%)        | 0 of 586                      | 0 of 786 (legalizer and sign-off) |
+| Hold buffers, share of area    | 4.54% (limit 8%)              | 5.90% (limit 10%)            |
+| SLVT share of cells            | 8.8% (limit 25%)              | 10.0% (limit 25%)          |
 
 **RTL freeze.** The RTL is frozen from this revision, with `FILTER_CHANNELS`
 at 2. From here on an RTL change needs a reason from a report, a review or a
@@ -113,14 +127,15 @@ The following table gives the targets against the measured results.
 | Target                               | Specification   | Measured                          | Run            |
 |--------------------------------------|-----------------|-----------------------------------|----------------|
 | Slice sign-off                       | SIGNOFF PASS    | SIGNOFF PASS, 29 checks           | 021            |
-| Top sign-off                         | SIGNOFF PASS    | OPEN on DRC (tool rows, nested memory pins) | 021, 025       |
-| Slice sign-off, B0                   | SIGNOFF PASS    | SIGNOFF PASS, 30 checks           | 025            |
-| Top sign-off, B0                     | SIGNOFF PASS    | OPEN: electrical (35 port pins over 110 ps at SS, listed) and DRC (tool rows) | 025 |
-| B0 hold, SS and FF, sign-off         | >= 0 with 10 ps uncertainty | slice +1.5 ps, top +1.1 ps | 024    |
-| B0 setup, SS, sign-off               | >= 0 with 30 ps uncertainty | slice +35.8 ps, top +58.6 ps | 024  |
-| B0 flat timing, SS and FF, both modes | >= 0           | setup +35.7 ps, hold +1.5 ps (sign-off parasitics); +29.4 and +1.6 ps (own check, flow parasitics) | 024 |
-| B0 cells moved                       | slice 586, top 786 | 0 and 2                        | 024            |
-| B0 equivalence to the frozen RTL     | proved          | sign-off equiv and the equivalence checker, both levels | 024      |
+| Top sign-off                         | SIGNOFF PASS    | OPEN on DRC (tool rows, nested memory pins) | 021, 025, 027  |
+| Slice sign-off, B0                   | SIGNOFF PASS    | SIGNOFF PASS, 30 checks           | 027            |
+| Top sign-off, B0                     | SIGNOFF PASS    | OPEN on DRC (tool rows, nested memory pins) only | 027 |
+| B0 data transition, top, sign-off    | <= 110 ps       | no pin over at SS, TT or FF (release 1.0: 35 pins at SS, worst 129.8 ps) | 027 |
+| B0 hold, SS and FF, sign-off         | >= 0 with 10 ps uncertainty | slice +1.5 ps, top +2.5 ps | 027    |
+| B0 setup, SS, sign-off               | >= 0 with 30 ps uncertainty | slice +35.8 ps, top +51.7 ps | 027  |
+| B0 flat timing, SS and FF, both modes | >= 0           | setup +29.4 ps, hold +1.6 ps (own check, flow parasitics) | 027 |
+| B0 cells moved                       | slice 586, top 786 | 0 and 0                        | 027            |
+| B0 equivalence to the frozen RTL     | proved          | sign-off equiv (both levels, run 027) and the equivalence checker (B0 top, run 026; B0 slice, run 024) | 026, 027 |
 | Die area, goal at RTL freeze         | slice 13,731, top 76,928 um2 | 13,730.9 and 76,927.8 um2 | 021     |
 | Setup slack, SS, sign-off            | >= 0            | slice +35.8 ps, top +57.9 ps      | 019            |
 | Hold slack, SS and FF, sign-off      | >= 0            | slice +4.5 ps, top +4.2 ps        | 019            |
@@ -151,9 +166,9 @@ revision.
 | `make`            | Synthesis and layout of both levels to GDS                        |
 | `make signoff`    | Layout, sign-off of both levels and the own checks (outside CI)   |
 | `make own_checks` | Scan flush, four-state reset, flat timing and layout targets      |
-| `make b0`         | The B0 ECO on the frozen base databases of both levels            |
+| `make b0`         | The B0 ECO on the frozen base databases of both levels, with the top's port-track stage first |
 | `make own_checks_b0` | The own checks on the B0 databases and constraints             |
-| `make handoff`    | Hand-off views of both levels in both revisions, with manifests (`build/handoff/`) |
+| `make handoff`    | Hand-off views of both levels in both revisions, with manifests (`build/handoff/`); after `make signoff`, whose runs give the constraints' reference pins |
 | `make drc_draws`  | Two further DRC draws of each level, with their windows counted   |
 | `make timing_a0_b0` | The base timed under the B0 limits, by class (`timing_a0_base`, `timing_b0_b0` likewise) |
 | `make model`      | The two protocol models (needs the Debian package `rumur`)        |
