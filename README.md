@@ -36,7 +36,8 @@ the via landings of the grid's straps onto the tracks next to their
 neighbours. The B0 ECO now begins at the top with a metal-only stage that
 writes each of the 1,729 port-bus wires over the slices onto a free M6
 track of its own, with an empty track on each side, and no pin exceeds the
-limit at any corner (run 026). Flat timing of B0 passes in both modes at SS
+limit at any corner (run 026); the pin nearest it is `input522/A`
+(`bvh_in_data[56]`) at 108.9 ps at SS, 1.1 ps inside. Flat timing of B0 passes in both modes at SS
 and FF. Equivalence of both B0 netlists to the frozen RTL was proved by the
 sign-off command and by the equivalence checker, and all 13 own checks pass
 on B0. Every open item stands in `signoff/pending` with its figure and
@@ -57,10 +58,11 @@ top's port-track stage, and gave SIGNOFF PASS for `tfu_slice` and
 `tfu_slice-b0`, and SIGNOFF OPEN for `tfu_top` and `tfu_top-b0`, each open
 only on the two DRC tool rows, with 13 of 13 own checks for each revision.
 `signoff run --release` passed both slices and failed both tops on exactly
-those rows. `make handoff` at 92b78d8 stopped on a quoting fault of its
-own make rule (a comma inside a make function); commit 03c6db7 mends that
-rule alone, and `make handoff` at 03c6db7 built the views of both revisions
-from the release build, with the GDS files that sign-off judged. The other
+those rows. `make handoff` at 92b78d8 stopped on two faults of its own
+make rules (a comma inside a make function, and helpers defined after the
+rule that used them); commits 03c6db7 and e3a2586 mend `tools/handoff.mk`
+alone, and `make handoff` at e3a2586 built the views of both revisions from
+the release build, with the GDS files that sign-off judged. The other
 commits after 92b78d8 change documents and records only.
 
 **Release 1.0 was commit ee4409c** (run 025). A clean-checkout `make
