@@ -25,7 +25,7 @@ The final DEFs of A0 equal those of runs 021 and 025 byte for byte (MD5
 40d99817fdc9 for the slice, cfa7068f58e4 for the top), and so does the B0
 slice's (dd509d6a4489). The B0 top's (4c344c2edb1e) equals that of run 026's
 last build, on which the equivalence checker proved the B0 top equal to the
-frozen RTL with the slices as black boxes (``make eqcheck_b0_top``:
+frozen RTL with the slices as black boxes (its B0 top target in the tools' make include:
 EQUIVALENT, exit 0).
 
 2 Verdicts of make signoff
