@@ -50,7 +50,9 @@ tool rows at the slices' memory pins (M4.W.3 1,267 and M4.S.2 10 markers,
 every one on a nested memory's pins by the own check ``nested_boxes``); for
 the B0 top also the six transition rows (35 pins over 110 ps at SS, worst
 129.8 ps; 2 at TT, 113.1 ps; 1 at FF, 110.6 ps; both modes), port nets over
-the slices as run 024 describes.
+the slices as run 024 describes. Run 026 later traced them to port wires
+that had jogged round the via landings of the grid's straps onto the tracks
+next to their neighbours.
 
 3 Release runs
 ==============

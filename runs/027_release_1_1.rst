@@ -51,6 +51,9 @@ tfu_slice-b0    0.035838     0.001545    69.11       4,886.5      192,254
 tfu_top-b0      0.051670     0.002537    308.49      5,572.0      786,176
 ==============  ===========  ==========  ==========  ===========  ===========
 
+The ``tfu_top-b0`` rows of ``runs/signoff.csv`` still hold the figures
+recorded in run 024 (setup 0.058564 ns, hold 0.001065 ns), not those above.
+
 Open in both tops: drc rule/M4.W.3 and rule/M4.S.2, the tool rows of
 ``signoff/pending``. In ``tfu_top-b0`` the deck drew other windows than in
 A0 and found 1,383 and 6 markers (A0: 1,267 and 10); the own check
@@ -79,13 +82,65 @@ pending DRC rows.
 4 Before and after
 ==================
 
-``make timing_b0_b0 TIMING_PARASITICS=signoff`` (the project's own timing
-session on sign-off's extraction of each B0 configuration) gave the B0
-column of the README's table: at the top, setup WNS 51.7 ps and worst hold
-9.4 ps at SS, 201.0 and 1.4 ps at FF, and the transition nearest its limit
-109.1 ps of 110 (``input522/A``), with no pin over it and no hold end under
-0 ps in any part, mode or corner. Release 1.0 had 35 pins over the limit at
-SS in the same table.
+The hand-off takes a table of worst hold slack, worst transition and setup
+WNS per level, before and after the ECO. Its A0 columns come from ``make
+timing_a0_base timing_a0_b0 TIMING_PARASITICS=signoff`` in run 024, on the
+databases that this run rebuilt byte for byte, and its B0 column from ``make
+timing_b0_b0 TIMING_PARASITICS=signoff`` in this run. Both use the project's
+own timing session on sign-off's extraction of each configuration. The
+figures are in ps, in functional mode. The transition is the pin nearest its
+limit, with that limit and the number of pins over it. Shift mode has the
+same hold and transition figures and more setup slack.
+
+The following table gives the figures of both revisions.
+
+=====  ======  ===============  ================  ================  ================
+Part   Corner  Figure           A0, base limits   A0, B0 limits     B0, B0 limits
+=====  ======  ===============  ================  ================  ================
+slice  SS      worst hold       10.4              5.4               6.0
+slice  SS      transition       53.7 / 60         126.3 / 110, 93   53.7 / 60, 0
+slice  SS      setup WNS        35.7              35.7              35.7
+slice  FF      worst hold       4.5               -0.5              1.5
+slice  FF      transition       50.6 / 60         50.6 / 60         50.6 / 60
+slice  FF      setup WNS        412.7             412.7             412.7
+top    SS      worst hold       14.4              9.4               9.4
+top    SS      transition       54.8 / 60         130.1 / 110, 39   109.1 / 110, 0
+top    SS      setup WNS        57.6              57.6              51.7
+top    FF      worst hold       4.8               -0.2              1.4
+top    FF      transition       47.3 / 60         110.6 / 110, 1    50.8 / 60, 0
+top    FF      setup WNS        205.2             205.2             201.0
+flat   SS      worst hold       10.4              5.4               6.0
+flat   SS      transition       54.8 / 60         130.1 / 110, 411  109.1 / 110, 0
+flat   SS      setup WNS        35.7              35.7              35.7
+flat   FF      worst hold       4.5               -0.5              1.5
+flat   FF      transition       50.6 / 60         110.6 / 110, 1    50.8 / 60, 0
+flat   FF      setup WNS        198.4             198.4             195.7
+=====  ======  ===============  ================  ================  ================
+
+The top's transition nearest the limit is ``input522/A``. No hold end of B0
+is under 0 ps in any part, mode or corner. Release 1.0 had 35 pins over the
+limit at SS in the same table.
+
+The ECO's edits on the release databases are given in the following table.
+The slice's figures are those of run 024 and the top's those of run 026,
+whose final DEFs this run rebuilt byte for byte. The top's shares of hold
+buffers and SLVT come from the own checks of this run.
+
+=======================  ========================  ====================================
+Figure                   ``tfu_slice``             ``tfu_top``
+=======================  ========================  ====================================
+Nets routed again        none                      1,729 port-bus nets on tracks of
+                                                   their own, 26 spine nets, and 3,891
+                                                   moved by the router at the spine
+                                                   ends (sign-off counts 5,891)
+Cells added              165 (71 hold, 94          61 hold buffers
+                         buffers)
+Cells resized            0                         9, and 28 same-width swaps
+                                                   (sign-off counts 37)
+Cells moved (2% budget)  0 of 586                  0 of 786 (legalizer and sign-off)
+Hold buffers, cell area  4.54% (limit 8%)          5.90% (limit 10%)
+SLVT share of cells      8.8% (limit 25%)          10.0% (limit 25%)
+=======================  ========================  ====================================
 
 5 Hand-off
 ==========
@@ -120,3 +175,11 @@ helper.
 
 A clean clone of 5f813ce, with an empty ``HOME``, ran ``.ci/run``: 10 passed,
 0 failed, exit 0.
+
+7 Release 1.1
+=============
+
+Release 1.1 is commit 92b78d8. Both slices are signed off (SIGNOFF PASS,
+also under ``--release``), and both tops stand open on the two DRC tool
+rows. Apart from the two hand-off fixes of Section 5, the commits after
+92b78d8 change documents and records only.
