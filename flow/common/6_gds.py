@@ -17,6 +17,12 @@ def main(def_file, gds_file):
     layouts = os.environ["GDS_FILES"].split()
     allowed = re.compile(os.environ.get("GDS_ALLOW_EMPTY", "^$"))
 
+    # Stop on a missing LEF. The DEF reader only warns and then places a
+    # flipped block one block width off.
+    absent = [path for path in lefs + layouts if not os.path.isfile(path)]
+    if absent:
+        raise SystemExit(f"missing LEF or GDS: {' '.join(absent)}")
+
     # Layer map and DEF options of the platform. Its LEF paths are relative,
     # and a relative path is read from the DEF's folder, where the vias would
     # be lost with a warning alone, so every LEF is named in full here.
@@ -57,7 +63,12 @@ def main(def_file, gds_file):
     if top_cells != [top.name]:
         raise SystemExit(f"several top cells after the merge: {top_cells[:5]}")
 
-    layout.write(gds_file)
+    # Time stamps are written as zero. With the current time in the library
+    # and cell headers, every stream of one DEF differed from the GDS that
+    # sign-off had judged.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print(f"wrote {gds_file}: top cell {top.name}, {len(used)} cells")
 
 

@@ -3,33 +3,6 @@
 # port_tracks.py  M6 tracks of the port buses that cross the slices
 # ============================================================================
 
-"""Reads the top's routed DEF and reports or assigns the M6 tracks of the
-port-bus wires that cross a slice.
-
-usage: port_tracks.py --def TOP.def --slice-lef SLICE.lef [--nets REGEX]
-                      [--report OUT.tsv] [--tcl OUT.tcl] [--summary OUT.txt]
-
-Over a slice, the top's grid drops a via stack from each M8 strap to each M5
-strap of the slice. Each stack lands 0.168 x 0.624 um of M6, and a wire needs
-the wide-metal spacing of 0.072 um from it, so the M6 tracks that pass a
-landing cannot run straight over the slice. A track is free when no landing
-over the slice is nearer than that.
-
---report writes one line a crossing net with its M6 length and pieces over
-the slice, its minimum-pitch neighbour length (both sides added, so it can
-exceed the net's length) and its neighbours at minimum pitch.
-
---tcl writes the assignment as a Tcl file for the ECO stage: for each slice
-with crossing nets, every such net gets a free track near its pin, in the
-order of the pins, so that the jogs at the ends do not cross. The spare
-free tracks are spread between the wires: an empty track on each side of a
-wire is asked for first, a second empty track next, and a short jog last.
-The file lists the nets to route again and, for each slice, M6 blockages
-over the other free tracks between the strips at its edges, so that each
-wire can only run straight on its track there. Nets that are not port buses but
-have M6 wire over a slice's landings are listed to route again too.
-"""
-
 import argparse
 import bisect
 import re
@@ -745,15 +718,17 @@ def blockages(region, used, x0, x1):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--slice-lef", required=True)
+    parser = argparse.ArgumentParser(description="M6 tracks of the port buses that cross the slices")
+    parser.add_argument("--def", dest="def_file", required=True, metavar="DEF", help="routed DEF of the top")
+    parser.add_argument("--slice-lef", required=True, metavar="LEF", help="LEF of the slice, for its size")
     parser.add_argument("--nets", default=BUSES, help="regular expression of the port buses")
     parser.add_argument("--pin-strip", type=float, default=4.5, help="um at the pin edge left to jogs")
     parser.add_argument("--spine-strip", type=float, default=10.0, help="um at the spine edge left to jogs")
-    parser.add_argument("--report")
-    parser.add_argument("--tcl")
-    parser.add_argument("--summary")
+    parser.add_argument("--report", metavar="TSV",
+                        help="each crossing net with its M6 pieces, length and neighbours at minimum pitch")
+    parser.add_argument("--tcl", metavar="TCL",
+                        help="track plan of the port-track stage, with the wires, the nets to route again and the blockages")
+    parser.add_argument("--summary", metavar="TXT", help="summary of the tracks and wires of each slice")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
