@@ -16,11 +16,14 @@ EQ_DEF_tfu_slice    ?= $(BUILD)/tfu_slice/3_1_gplace.def
 EQ_DEF_b0_tfu_slice  = $(BUILD)/b0/tfu_slice/8_3_final.def
 EQ_DEF_b0_tfu_top    = $(BUILD)/b0/tfu_top/8_3_final.def
 EQ_LEFS_b0_tfu_top   = $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LEFS_tfu_top)) $(BUILD)/b0/tfu_slice/views/tfu_slice.lef
+EQ_DEF_c0_tfu_top    = $(BUILD)/tfu_top_c0/6_final.def
+EQ_LEFS_c0_tfu_top   = $(EQ_LEFS_b0_tfu_top)
 
-# eq_run: job name, level, DEF, extra reference options, extra sources
+# eq_run: job name, level, DEF, extra reference options, extra sources,
+# synthesis folder when not the level's own
 define eq_run
 	test -f $(3)
-	md5sum --quiet -c $(BUILD)/$(2)/synth.inputs
+	md5sum --quiet -c $(or $(6),$(BUILD)/$(2))/synth.inputs
 	rm -rf $(EQ_ROOT)/$(1)
 	mkdir -p $(EQ_ROOT)/$(1)/in
 
@@ -33,7 +36,7 @@ define eq_run
 	$(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(LIBS_SS) $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_$(2)))) --remove-port scan_out $(4) \
 	  --findings $(EQ_ROOT)/$(1)/in/findings.txt -o $(EQ_ROOT)/$(1)/in/ref.v $(RTL_FILES_$(2)) $(5) \
 	  > $(EQ_ROOT)/$(1)/ref.log 2>&1
-	cp -r $(BUILD)/$(2)/1_synth_stages $(EQ_ROOT)/$(1)/in/stages
+	cp -r $(or $(6),$(BUILD)/$(2))/1_synth_stages $(EQ_ROOT)/$(1)/in/stages
 
 	{ cat tools/eqcheck/$(2).yaml; \
 	  echo "liberty_files: [$(subst $(EQ_SPACE),$(EQ_COMMA) ,$(strip $(foreach lib,$(LIBS_SS) $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_$(2))),'$(lib)')))]"; } \
@@ -45,7 +48,7 @@ define eq_run
 	grep -h "Verdict" $(EQ_ROOT)/$(1)/run.log | cut -c1-200
 endef
 
-.PHONY: eqcheck_slice eqcheck_b0_slice eqcheck_b0_top
+.PHONY: eqcheck_slice eqcheck_b0_slice eqcheck_b0_top eqcheck_c0_top
 
 # A layout older than the RTL cannot be proved, so the synthesis stamp must
 # still match the sources before the long search starts.
@@ -59,3 +62,7 @@ eqcheck_b0_slice:
 # slice's sources are read so that the box gets its ports.
 eqcheck_b0_top:
 	$(call eq_run,b0_tfu_top,tfu_top,$(EQ_DEF_b0_tfu_top),--blackbox tfu_slice,$(filter-out $(RTL_FILES_tfu_top),$(RTL_FILES_tfu_slice)))
+
+# C0 has a synthesis of its own, against the B0 slice's views.
+eqcheck_c0_top:
+	$(call eq_run,c0_tfu_top,tfu_top,$(EQ_DEF_c0_tfu_top),--blackbox tfu_slice,$(filter-out $(RTL_FILES_tfu_top),$(RTL_FILES_tfu_slice)),$(BUILD)/tfu_top_c0)

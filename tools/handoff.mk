@@ -20,7 +20,7 @@ HANDOFF_RUN ?= unrecorded
 # holds the slice of an earlier revision names that revision in its own
 # HO_SLICE_REV_ setting, and its slice folder then takes that revision's
 # files and sign-off run.
-HANDOFF_REVISIONS = a0 b0
+HANDOFF_REVISIONS = a0 b0 c0
 
 HO_DB_DIR_a0  = $(BUILD)
 HO_DB_DIR_b0  = $(B0_DIR)
@@ -31,11 +31,21 @@ HO_SDC_DIR_b0 = constraints/b0
 HO_STEP_a0    = base+layout+flow
 HO_STEP_b0    = B0+ECO
 
+# C0 is a new top on the B0 slice, in a folder of its own.
+HO_DB_DIR_c0  = $(BUILD)
+HO_LEVEL_DIR_c0_tfu_top = tfu_top_c0
+HO_FINAL_c0   = 6_final
+HO_SDC_DIR_c0 = constraints/b0
+HO_STEP_c0    = C0+layout+flow
+HO_SLICE_REV_c0 = b0
+
 # Sign-off configuration of a level, and the make target that builds it.
 HO_SIGNOFF_a0 = $(1)
 HO_SIGNOFF_b0 = $(1)-b0
 HO_TARGET_a0  = $(if $(filter tfu_slice,$(1)),slice,top)
 HO_TARGET_b0  = $(if $(filter tfu_slice,$(1)),b0_slice,b0_top)
+HO_SIGNOFF_c0 = $(1)-c0
+HO_TARGET_c0  = c0
 
 # The slices' views are those that the top of the same revision was built
 # and signed off with.
@@ -50,7 +60,7 @@ HO_SLICE_SPEF_b0  = $(B0_DIR)/tfu_slice/8_4_views
 
 # Revision, level: the revision whose build holds the level.
 ho_rev       = $(if $(filter tfu_slice,$(2)),$(or $(HO_SLICE_REV_$(1)),$(1)),$(1))
-ho_final     = $(HO_DB_DIR_$(call ho_rev,$(1),$(2)))/$(2)/$(HO_FINAL_$(call ho_rev,$(1),$(2)))
+ho_final     = $(HO_DB_DIR_$(call ho_rev,$(1),$(2)))/$(or $(HO_LEVEL_DIR_$(1)_$(2)),$(2))/$(HO_FINAL_$(call ho_rev,$(1),$(2)))
 ho_step      = $(HO_STEP_$(call ho_rev,$(1),$(2)))+$(HO_FINAL_$(call ho_rev,$(1),$(2)))
 ho_target    = $(call HO_TARGET_$(call ho_rev,$(1),$(2)),$(2))
 ho_views_dir = $(HO_SLICE_VIEWS_$(call ho_rev,$(1),tfu_slice))
