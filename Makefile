@@ -76,7 +76,7 @@ STAGE_SCRIPTS := $(wildcard flow/common/[0-9]_*)
 
 $(BUILD)/%/flow.inputs: FORCE
 	$(call stamp,$(filter-out %/image.tcl $(STAGE_SCRIPTS),$(wildcard flow/common/*.tcl flow/common/*.py flow/$*/*)) \
-	  $(wildcard tools/hooks/*.tcl) $(SDC_FILES_$*) $(VIEW_FILES_$*),$(STAGE_ENV_$*) $(ROUTE_ENV_$*))
+	  $(wildcard tools/hooks/*.tcl) $(HOOK_FILES_$*) $(SDC_FILES_$*) $(VIEW_FILES_$*),$(STAGE_ENV_$*) $(ROUTE_ENV_$*))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -219,6 +219,92 @@ FORCE:
 -include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
+# C0 top on the B0 slice
+# ----------------------------------------------------------------------------
+
+# C0 is a new layout of the top from the frozen RTL, with its own floorplan,
+# pins, grid, hooks and build folder, on the B0 slice's views, under the B0
+# constraints. The shared stage scripts run unchanged.
+TOP_MODULE_tfu_top_c0    := tfu_top
+RTL_FILES_tfu_top_c0     := $(RTL_FILES_tfu_top)
+SDC_tfu_top_c0           := constraints/b0/tfu_top.sdc
+# Synthesis reads the base constraints: B0 adds only the hold uncertainty and
+# the transition limit, which it does not use.
+SYNTH_SDC_tfu_top_c0     := $(SDC_tfu_top)
+SDC_FILES_tfu_top_c0     := constraints/tfu_top.sdc $(SDC_tfu_top_c0) constraints/tfu_top_crossings.sdc \
+                            constraints/tfu_top_flow.sdc constraints/tfu_top_c0_flow.sdc
+VIEW_FILES_tfu_top_c0    := $(B0_SLICE_VIEWS)/tfu_slice.lef $(B0_SLICE_VIEWS)/tfu_slice_SS.lib
+MACRO_LIBS_tfu_top_c0    := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(B0_SLICE_VIEWS)/tfu_slice_SS.lib
+FAST_MACRO_LIBS_tfu_top_c0 := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(B0_SLICE_VIEWS)/tfu_slice_FF.lib
+MACRO_LEFS_tfu_top_c0    := $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) $(B0_SLICE_VIEWS)/tfu_slice.lef
+GDS_FILES_tfu_top_c0     := $(B0_DIR)/tfu_slice/8_3_final.gds
+
+STAGE_ENV_tfu_top_c0 = DESIGN=tfu_top RESULTS_DIR=$(BUILD)/tfu_top_c0 \
+  LEVEL_DIR=flow/tfu_top_c0 THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tfu_top_c0)" \
+  LIB_FILES="$(LIBS_SS)" MACRO_LIB_FILES="$(MACRO_LIBS_tfu_top_c0)" \
+  SDC_FILE=$(SDC_tfu_top_c0) TAP_CELL=$(TAP_CELL) SCAN_FLOP=$(SCAN_FLOP) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" PYTHON=$(PYTHON) SIGNAL_LAYERS=M2-M7 \
+  SCAN_PLAN="core_clk:8 reg_clk:1" SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) PLACE_DENSITY=0.65 \
+  FLOW_SDC_FILE=constraints/tfu_top_c0_flow.sdc
+
+ROUTE_ENV_tfu_top_c0 = FAST_LIB_FILES="$(LIBS_FF)" \
+  FAST_MACRO_LIB_FILES="$(FAST_MACRO_LIBS_tfu_top_c0)" CTS_MAX_SKEW=40 CLOCK_LAYERS=M4-M7 \
+  MACRO_EARLY_PS=60 BLOCK_EARLY_PS=240 SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=1 ROUTE_WNS_LIMIT_PS=30 \
+  ROUTED_HOLD_MARGIN_PS=10 ROUTED_MAX_SLEW_PS=105
+
+C0 := $(BUILD)/tfu_top_c0
+
+$(C0)/synth.inputs $(C0)/flow.inputs: $(VIEW_FILES_tfu_top_c0)
+$(C0)/4_1_cts.odb: $(B0_SLICE_VIEWS)/tfu_slice_FF.lib
+$(C0)/6_final.gds: $(GDS_FILES_tfu_top_c0)
+
+# Port tracks: B0's port-track stage, planned on the routed DEF and run on the
+# routed database before the final stage. With the pins on free tracks, each
+# wire keeps its pin's track or one beside it.
+C0_TRACK_ENV = TRACK_STAGE=5_3 BASE_DB=$(C0)/5_2_drt.odb $(PORT_TRACK_ENV)
+
+# The hit record's wires cross slice 0 too. B0 left them alone, since its
+# crosstalk cures still stood on them.
+C0_TRACK_NETS = hit_.*|bvh_in_.*|bvh_out_.*|l2_req_.*|l2_fill_.*
+C0_TRACK_ARGS = $(PORT_TRACK_ARGS) --nets '$(C0_TRACK_NETS)'
+
+$(C0)/tracks.inputs: FORCE
+	$(call stamp,flow/eco/port_tracks.py flow/eco/8_0_tracks.tcl flow/eco/port_wires.tcl,$(PORT_TRACK_ARGS) $(C0_TRACK_NETS) $(C0_TRACK_ENV))
+
+$(C0)/5_3_plan.tcl: $(C0)/5_2_drt.odb $(B0_SLICE_VIEWS)/tfu_slice.lef flow/eco/port_tracks.py $(C0)/tracks.inputs
+	@echo "tfu_top_c0: port-track plan"
+	@$(PYTHON) flow/eco/port_tracks.py --def $(C0)/5_2_drt.def --slice-lef $(B0_SLICE_VIEWS)/tfu_slice.lef \
+	  $(C0_TRACK_ARGS) --tcl $@.new --report $(C0)/reports/5_3_routed_tracks.tsv \
+	  --summary $(C0)/reports/5_3_plan.txt > $(C0)/logs/5_3_plan.log 2>&1 || \
+	  { tail -n 20 $(C0)/logs/5_3_plan.log; exit 1; }
+	@mv $@.new $@
+
+$(C0)/5_3_tracks.odb $(C0)/5_3_tracks.def &: $(C0)/5_2_drt.odb $(C0)/5_3_plan.tcl flow/eco/8_0_tracks.tcl \
+    flow/eco/port_wires.tcl
+	$(call run_stage,tfu_top_c0,5_3_tracks,$(ROUTE_ENV_tfu_top_c0) $(C0_TRACK_ENV),flow/eco/8_0_tracks.tcl)
+	@$(PYTHON) flow/eco/port_tracks.py --def $(C0)/5_3_tracks.def --slice-lef $(B0_SLICE_VIEWS)/tfu_slice.lef \
+	  $(C0_TRACK_ARGS) --report $(C0)/reports/5_3_tracks.tsv --summary $(C0)/reports/5_3_tracks.txt \
+	  > $(C0)/logs/5_3_report.log 2>&1 || { tail -n 20 $(C0)/logs/5_3_report.log; exit 1; }
+
+# The routed repair follows the port tracks and keeps them.
+$(C0)/5_4_repair.odb: $(C0)/5_3_tracks.odb $(C0)/5_3_plan.tcl flow/tfu_top_c0/5_4_repair.tcl
+	$(call run_stage,tfu_top_c0,5_4_repair,$(ROUTE_ENV_tfu_top_c0),flow/tfu_top_c0/5_4_repair.tcl)
+
+$(C0)/6_final.odb $(C0)/6_final.def &: $(C0)/5_4_repair.odb flow/common/6_final.tcl
+	$(call run_stage,tfu_top_c0,6_final,$(ROUTE_ENV_tfu_top_c0) FILL_CELLS="$(FILL_CELLS)" FINAL_FROM=5_4_repair)
+
+.PHONY: c0_synth c0_place c0_cts c0_grt c0_route c0_tracks c0_repair c0
+c0_synth: $(C0)/1_synth.v
+c0_place: $(C0)/3_2_place.odb
+c0_cts:   $(C0)/4_1_cts.odb
+c0_grt:   $(C0)/5_1_grt.odb
+c0_route: $(C0)/5_2_drt.odb
+c0_tracks: $(C0)/5_3_tracks.odb
+c0_repair: $(C0)/5_4_repair.odb
+c0:       $(C0)/6_final.odb $(C0)/6_final.gds
+
+# ----------------------------------------------------------------------------
 # Protocol models (outside CI; needs the rumur package)
 # ----------------------------------------------------------------------------
 
@@ -235,8 +321,8 @@ model:
 SIGNOFF_JOBS ?= 4
 
 # The base revision first, then the B0 ECO on its frozen databases and the
-# B0 revision, each with its own checks.
-.PHONY: signoff own_checks_b0
+# B0 revision, then the C0 top on the B0 slice, each with its own checks.
+.PHONY: signoff own_checks_b0 own_checks_c0
 signoff: slice top
 	@status=0; \
 	signoff run signoff/tfu_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -246,11 +332,26 @@ signoff: slice top
 	signoff run signoff/tfu_slice_b0.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/tfu_top_b0.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own_checks_b0 || status=1; \
+	$(MAKE) --no-print-directory c0 || status=1; \
+	signoff run signoff/tfu_top_c0.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own_checks_c0 || status=1; \
 	exit $$status
 
 own_checks_b0:
 	$(MAKE) --no-print-directory own_checks OWN_SOURCE=$(BUILD)/b0 OWN_STAGE=8_3_final OWN_FINAL=8_3_final \
 	  OWN_DIR=$(BUILD)/own_checks_b0 OWN_SDC_DIR=constraints/b0 OWN_SIGNOFF=tfu_top-b0
+
+# The checks read both levels under one stage name, so the C0 top and the B0
+# slice are linked into one folder.
+C0_CHECKS = $(BUILD)/own_checks_c0
+own_checks_c0:
+	@mkdir -p $(C0_CHECKS)/source/tfu_slice $(C0_CHECKS)/source/tfu_top
+	@for ext in odb def spef v; do \
+	  ln -sfn $(abspath $(B0_DIR)/tfu_slice/8_3_final.$$ext) $(C0_CHECKS)/source/tfu_slice/c0_final.$$ext && \
+	  ln -sfn $(abspath $(C0)/6_final.$$ext) $(C0_CHECKS)/source/tfu_top/c0_final.$$ext || exit 1; \
+	done
+	$(MAKE) --no-print-directory own_checks OWN_SOURCE=$(C0_CHECKS)/source OWN_STAGE=c0_final OWN_FINAL=c0_final \
+	  OWN_DIR=$(C0_CHECKS) OWN_SDC_DIR=constraints/b0 OWN_SIGNOFF=tfu_top-c0
 
 # ----------------------------------------------------------------------------
 # Further DRC draws (outside CI)

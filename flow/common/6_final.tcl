@@ -6,7 +6,9 @@ source flow/common/read_views.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $results/reports
-read_db $results/5_2_drt.odb
+# C0 ends its route with the port-track stage.
+set route_db [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_2_drt"}]
+read_db $results/$route_db.odb
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
 set_propagated_clock [all_clocks]

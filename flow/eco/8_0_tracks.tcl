@@ -16,6 +16,8 @@ source flow/common/read_views.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $results/reports
+# C0 runs the stage inside its own route, under a name of its own.
+set stage [expr {[info exists ::env(TRACK_STAGE)] ? $::env(TRACK_STAGE) : "8_0"}]
 file mkdir $reports
 read_db $::env(BASE_DB)
 set block [ord::get_db_block]
@@ -27,7 +29,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # port_track_nets, _targets, _wires, _lengths and _blockages
-source $results/8_0_plan.tcl
+source $results/${stage}_plan.tcl
 
 set cells_before [llength [$block getInsts]]
 
@@ -75,13 +77,13 @@ global_route -end_incremental -allow_congestion
 # Detailed route, then the blockages go
 # ----------------------------------------------------------------------------
 
-set drc_count [route_clean $reports 8_0_drc]
+set drc_count [route_clean $reports ${stage}_drc]
 set retried {}
 if {$drc_count == 0} {
-  set retried [rewrite_long $block $tech $reports 8_0_drc $port_track_wires $port_track_lengths]
-  set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/8_0_drc.rpt]]
+  set retried [rewrite_long $block $tech $reports ${stage}_drc $port_track_wires $port_track_lengths]
+  set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/${stage}_drc.rpt]]
 }
-set out [open $reports/8_0_long.rpt w]
+set out [open $reports/${stage}_long.rpt w]
 puts $out "written again: $retried"
 puts $out "longer than written by over $::env(LONGER_UM) um at the end: [long_nets $block $port_track_lengths]"
 close $out
@@ -92,8 +94,8 @@ if {$drc_count > 0} {
   utl::error FLW 42 "$drc_count router violations after the track assignment"
 }
 # Without the blockages, the router's own check counts again.
-detailed_route -check_only -output_drc $reports/8_0_final_drc.rpt -verbose 1
-set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/8_0_final_drc.rpt]]
+detailed_route -check_only -output_drc $reports/${stage}_final_drc.rpt -verbose 1
+set drc_count [regexp -all -line {^\s*violation type} [exec cat $reports/${stage}_final_drc.rpt]]
 if {$drc_count > 0} {
   utl::error FLW 45 "$drc_count router violations once the blockages are gone"
 }
@@ -105,5 +107,5 @@ if {[llength [$block getInsts]] != $cells_before} {
   utl::error FLW 44 "the track assignment changed the cells"
 }
 
-write_db $results/8_0_tracks.odb
-write_def $results/8_0_tracks.def
+write_db $results/${stage}_tracks.odb
+write_def $results/${stage}_tracks.def

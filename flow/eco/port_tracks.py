@@ -816,6 +816,9 @@ def main():
         written, edge_jogs, main_jogs, farthest, spine_jogs, shared = write_routes(
             region, members, free_tracks, targets, pins, nets, keepout)
         routes.update(written)
+        # With every pin on its wire's track there is no jog at all.
+        if farthest is None:
+            farthest = region.box[2] if region.pin_side == "east" else region.box[0]
         summary.append(f"{region.name}: {edge_jogs} edge jogs, {main_jogs} main jogs, the farthest "
                        f"{abs(farthest - (region.box[2] if region.pin_side == 'east' else region.box[0])) / 1000:.1f} um from the pin edge, "
                        f"{spine_jogs} spine jogs ({shared} on a shared place, for the router to part)")
