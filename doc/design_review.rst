@@ -121,3 +121,83 @@ trilinear rate at four filter channels, the two-cycle pass-through, the tag
 loop at about 650 ps at SS, the unbuffered M6 crossings of the slices, the M6
 track demand over the slices, the IR split, the SLVT and hold-buffer budgets,
 the 8-bit bank address and the reorder entry width.
+
+3 Review of the C0 top
+======================
+
+The C0 top (Implementation Plan, Section 13) was reviewed twice by
+reviewers who had no part in it. The job was reviewed before it was
+started (C1 to C5), and the plan's C0 section once more, by a reviewer who
+had only the requirements and the plan (C6 to C14). The following table
+gives each failing case, its severity, the fix and the run that covers it.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                                 | Severity | Fix                                      | Covered by                   |
++======+==============================================+==========+==========================================+==============================+
+| C1   | A die-area goal of 73,080 um2 means a 65.4   | High     | The goal is at most 74,460 um2, a 70.7   | Run 028 (global route with   |
+|      | um spine, which leaves 124 um2 for repair,   |          | um spine, and the width is judged by     | no overflow) and the         |
+|      | and the 60 um spine of run 008 overflowed at |          | the vertical tracks at the row channel   | die_area_um2 goal            |
+|      | the staging memories.                        |          | and by global routing.                   |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C2   | 5,170 um2 of cells came from a trial that    | High     | B0's 5,572.0 um2 is the bound, and the   | The cell_area_um2 goal and   |
+|      | failed the 150 ps limit, while C0 must meet  |          | first C0 global route sets a tighter     | the cell accounting of run   |
+|      | 110 ps and 10 ps of hold uncertainty.        |          | goal (5,450 um2).                        | 028                          |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C3   | The A0 grid leaves about 560 spaced slots    | High     | M8 straps 5.58 um apart for each net     | Run 028 (705 slots a slice,  |
+|      | over an east slice, against 575 L2 and 577   |          | over the slices.                         | every port wire straight on  |
+|      | pass-through wires.                          |          |                                          | one track) and sign-off      |
+|      |                                              |          |                                          | transition                   |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C4   | Neither drop analysis counts the drop along  | High     | The pair at the middle row stays, each   | Plan Section 13.2 and the    |
+|      | a slice's M5 strap between the top's stacks, |          | net's stacks stand 5.58 um apart, and    | top's ir check of C0         |
+|      | 0.5 mV at 7.44 um against 0.32 mV left.      |          | the drop is added to the slice's figure. |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C5   | Putting the track writer into A0's route     | Medium   | C0 has its own floorplan, grid, hooks,   | The byte-for-byte rebuild of |
+|      | changes A0's scripts and its top DEF, and a  |          | route settings and build folder. The     | A0 and B0 in the release run |
+|      | committed timing check of the hand-off views |          | hand-off read-back is a record in the    | (run 029)                    |
+|      | would be a home-made sign-off checker.       |          | release's run record.                    |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C6   | The port tracks were written after the       | High     | The routed repair now follows the port   | Run 028 (tfu_top-c0 slack    |
+|      | routed repair, so the repair's hold and      |          | tracks, holds the port-track nets and    | and electrical)              |
+|      | slew fixes were judged on wires that the     |          | their cells, and blocks the empty tracks |                              |
+|      | stage then moved.                            |          | while it routes.                         |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C7   | The plan named no C0 sign-off configuration, | High     | ``tfu_top-c0`` includes the locked top   | Run 028 (the configuration's |
+|      | and B0's move budget and frozen table do not |          | limits, takes the B0 constraints, and    | whole run)                   |
+|      | apply to a new layout.                       |          | has no move budget or frozen table.      |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C8   | At a 5.58 um pitch the lowest VDD and the    | Medium   | One more strap of that net at each end   | Plan Section 13.2 and the    |
+|      | highest VSS stack stand 4.35 um from the     |          | of the slice, outside the slot windows.  | top's ir check of C0         |
+|      | slice's ends, and a strap end fed from one   |          |                                          |                              |
+|      | side drops 0.69 mV, which takes the slice to |          |                                          |                              |
+|      | 1.06%.                                       |          |                                          |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C9   | The 194 hit wires cross slice 0 without      | Medium   | The port tracks take ``hit_`` too (1,923 | Run 028 (sign-off transition |
+|      | tracks once the cures are off, and their     |          | nets).                                   | and hold at the hit inputs)  |
+|      | driver is the constraints' driving cell.     |          |                                          |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C10  | A routed hold target of 4 ps predicts about  | Medium   | The routed repair pads to 10 ps above    | Run 028 (sign-off hold)      |
+|      | +0.2 ps at sign-off, and a first C0 layout   |          | the uncertainty.                         |                              |
+|      | read -4.6 ps at the hit inputs.              |          |                                          |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C11  | The die goal leaves 8.2 um2 of room, and the | Medium   | The rounding and the memories' room are  | Plan Section 13.1 and the    |
+|      | spine deduction assumes that the cures are   |          | stated, and C0's own area after the tree |                              |
+|      | part of A0's area after the tree.            |          | is given beside the basis.               | die_area_um2 goal            |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C12  | A cell-area goal of B0's 5,572 um2 lets C0   | Low      | The goal is 5,450 um2, from the first    | The cell_area_um2 goal       |
+|      | spend the 398 um2 of cures elsewhere.        |          | C0 global route.                         |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C13  | The planned fill tree cannot keep every net  | Low      | The tree's trial and the fan-out counts  | Run 028 (fill fan-out count) |
+|      | under 70 um, since its trunk spans 133.9 um, |          | are recorded, and the plan gives the     |                              |
+|      | and the fallback gives no figures.           |          | figures.                                 |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| C14  | The pin edges cited a section of the         | Low      | The citation names the specification     | Plan Section 13.3            |
+|      | architecture that holds the memories.        |          | and Section 7.                           |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+
+The second review also worked the spine macros (4,516.7 um2), the spine
+width and die area, the vertical tracks at the row channel (62%, and 74%
+with the lower memory's read data), the slot count (704 to 705 at any M6
+offset), the pair at 63.87 and 65.73 um in both rows (133.92 um is 24
+periods), the drops between stacks, the pin counts against the slots, the
+fill tree's span and the IR split, and found them sound.

@@ -1045,3 +1045,195 @@ floorplan, pins, macros and clock tree stay as they are, so that the build
 gives the same base database, and B0 is a script on it (Section 10). A
 change to them needs a reason from a report or a failing test, recorded in
 the run records.
+
+13 C0 top
+=========
+
+C0 is a second layout of the top from the frozen RTL, made to recover the
+area that A0 lost to its pins and repair. It places the B0 slice unchanged,
+so the slice keeps its own sign-off (``tfu_slice-b0``), and it meets the B0
+limits: 10 ps of hold uncertainty at both corners and a data transition of
+110 ps, with every other limit as in A0. C0 has no move budget and no
+frozen table, since it is not an ECO. Pins, floorplan, grid, placement,
+clock tree and routing are made anew by C0's own scripts
+(``flow/tfu_top_c0/``), hooks and build folder, while A0 and B0 keep theirs
+and rebuild byte for byte. Its sign-off configuration, ``tfu_top-c0``,
+includes the locked top limits, whose die-area goal (at most 76,928 um2)
+C0 meets with room, and takes the B0 constraints by mode. The goals of C0
+are given in the following table.
+
+=====================  ====================  ==================================
+Figure                 Goal                  Basis
+=====================  ====================  ==================================
+Die area               at most 74,460 um2    a 70.7 um spine (Section 13.1)
+Cell area              at most 5,450 um2     Section 13.6
+Power                  recorded              the workload of A0 and B0
+=====================  ====================  ==================================
+
+13.1 Spine and die
+------------------
+
+The spine is sized by the rule of Section 7.4 from the cells that it must
+hold. A0's cells after the clock tree took 5,193 um2, of which 398 um2 were
+the repair's crosstalk cures (run 020, trial C), which C0 turns off
+(Section 13.5). The derivation is given in the following table.
+
+=====================  ================  ============================================
+Item                   Value             Derivation
+=====================  ================  ============================================
+Spine macros           4,517 um2         as Section 7.4
+Spine cells            4,795 um2         5,193 less 398
+Spine width at 50%     70.67 um          (4,517 + 4,795) / 0.5 / 263.52
+Spine width            70.632 um         1,308 sites, down to the site grid
+Die width              282.528 um        105.948 + 70.632 + 105.948
+Die height             263.520 um        as A0
+Die area               74,451.8 um2      8.2 um2 inside the goal
+=====================  ================  ============================================
+
+The rounding leaves no room for a wider spine: one more column of sites
+(0.054 um) adds 14.2 um2 and passes the goal. The memories keep 18.7 um
+(staging) and 27.0 um (descriptor) on either side against the 12 um needed,
+so A0's allowance for their halo is not needed. C0's own cells after the
+clock tree took 5,258 um2 (run 028), 463 um2 more than the basis, mostly
+hold buffers for the B0 uncertainty, so the spine is 52.5% used at that
+stage.
+
+The spine's vertical routing is checked beside the upper staging memory,
+where the row channel is crossed and M1 to M4 are blocked. Between 1,080 and
+1,340 nets cross there (fill 512, distribution 256, return 196, miss 100 and
+the lower memory's 256 fill bits). Across 70.632 um, M5 has 1,472 tracks and
+M7 1,104. The M5 strap pairs of the grid (every 4.32 um) take about 15.5 M5
+tracks each and the via stacks under them about 10.7 M7 tracks, which
+leaves about 1,220 free M5 and 930 free M7 tracks, 2,150 in all, so the
+crossing nets need at most 62% of them. M3 beside the memory adds about 980
+more. Global routing ended without overflow at this width (run 028). The
+60 um spine of run 008 overflowed at the memories with the port nets on
+every layer and rows in the channel, both of which A0 cured later.
+
+13.2 Grid over the slices
+-------------------------
+
+The east edge must carry 575 L2 and 577 pass-through wires, each on a free
+M6 track with an empty track beside it. A0's straps, 3.72 um apart for each
+net, leave 16.5 usable tracks a period, which is about 560 wires over a
+slice's window. In C0 the M8 straps over the slices stand 5.58 um apart for
+each net. Each strap's via stacks block the M6 tracks within 0.400 um of
+its centre (the 0.624 um landing, the wide-metal spacing of 0.072 um and
+half a wire), 12.5 tracks, so a period of 87.2 tracks keeps 62 free ones and
+31 wire slots. The floorplan script counts 705 slots over each slice, 2 um
+clear of its ends.
+
+The VSS and VDD straps stay paired at each slice's middle row, at 63.87 and
+65.73 um above its lower edge as in A0, because both drop analyses feed a
+slice's current into its M5 pins there (133.92 um is 24 periods, so the
+pair stands there in both rows). Neither analysis counts the drop along a
+slice's M5 strap between two stacks of one net, or beyond the last stack.
+A strap carries about 4.5 mA over 129.6 um (34.7 uA/um) at about
+2.1 ohm/um. With stacks d apart the largest drop between them is
+j r d^2 / 8, and a strap end L long, fed from one side, drops j r L^2 / 2.
+At a pitch of 5.58 um the lowest VDD and the highest VSS stack would stand
+4.35 um from the slice's ends, so one more strap of that net is placed at
+each end (VDD at 0.63 um, VSS at 128.88 um), outside the slot windows. The
+figures are given in the following table.
+
+=====================  ============  ============  ===============================
+Case                   Drop          Share         Slice total with 0.95%
+=====================  ============  ============  ===============================
+Stacks 3.72 um apart   0.126 mV      0.020%        0.970% (A0)
+Stacks 5.58 um apart   0.284 mV      0.045%        0.995% (C0)
+Stacks 7.44 um apart   0.505 mV      0.080%        1.030%
+End of 4.35 um         0.690 mV      0.110%        1.060% (no end strap)
+End of 2.49 um         0.226 mV      0.036%        0.986% (A0 and C0)
+=====================  ============  ============  ===============================
+
+The slice's share of 1.0% (6.3 mV) leaves 0.315 mV beside its own 0.95%,
+which allows stacks at most 5.88 um apart and ends at most 2.94 um long. The
+stacks are not added up: the largest drop of a strap is at one place, either
+between two stacks or at an end. The top's own drop (1.73% in A0, against
+its 2.0%) is judged by the top's ir check of C0, since each stack over a
+slice now carries about 1.5 times A0's current.
+
+13.3 Pins
+---------
+
+The edges are those of the specification and Section 7: the hit record and
+the pass-through out on the west edge, the L2 ports and the pass-through in
+on the east edge, the shader return on the north edge and the register
+port, clocks, resets and scan on the south edge. Each port bus that crosses
+a slice has that slice's 705 slots to itself, and its pins take them in bus
+order, spread evenly. The windows are given in the following table.
+
+=========================  ============  ==========  =====  ======
+Bus                        Edge          Slice       Pins   Slots
+=========================  ============  ==========  =====  ======
+``hit_``                   west          0 (NW)      194    705
+``bvh_out_``               west          2 (SW)      577    705
+``l2_req_``, ``l2_fill_``  east          1 (NE)      575    705
+``bvh_in_``                east          3 (SE)      577    705
+=========================  ============  ==========  =====  ======
+
+The north and south pins stand on M7 over the spine, two tracks apart, as
+in A0.
+
+13.4 Route and port tracks
+--------------------------
+
+The route has four steps: global route with repair, detailed route, the
+port tracks, and the routed repair. The port-track step is B0's stage
+(Section 10), planned by the same script on the routed DEF and run on the
+routed database. It writes each wire of the five buses that cross a slice
+(``hit_`` as well, 1,923 nets) whole on a free track with an empty track on
+either side, and the router parts what the written wires meet at the
+spine. With the pins on free tracks, each wire keeps its pin's track or
+moves at most 1.8 um from it, within 3.3 um of the die edge. The step needs
+the net's own wires below M6 at the spine to join, since the router keeps a
+written wire only if it reaches every pin of its net, so it follows the
+first detailed route. The routed repair comes after it and works on the
+written wires. It leaves the port-track nets and the cells on them as they
+are, since a resized cell that is shifted pulls its net off its track, and
+wire-wide blockages stand on the empty tracks over the slices while its
+routes run.
+
+Two ways of keeping the wires on their tracks during the route itself were
+tried first (run 028), each with a blockage as wide as a wire on every M6
+track over a slice other than its pins' tracks. Set for the detailed route
+alone, the blockages met global-route guides that changed rows over the
+slices, and 2,774 violations were left. Set from global route on, with the
+last 10 um before the spine open, global routing passed, but the detailed
+route still stood at 5,508 violations in its fifth round and was stopped.
+With M7 blocked over the slices as well, global routing was 8,488 gcell
+edges short.
+
+13.5 Repair
+-----------
+
+The repair's crosstalk cures are off. No limit asks for them, and the port
+wires over the slices are kept apart by their tracks. The stages before
+routing repair transition to 150 ps, as in A0, and the routed repair, on
+extracted wires, to 105 ps. Held to 110 ps from placement on, the repair
+took about 3,400 more cells at placement alone (run 028), while A0's
+layout, repaired to 150 ps, had only the port nets and two hit inputs over
+110 ps at sign-off (run 022). Hold is repaired to 1 ps above the 10 ps
+uncertainty at the tree and global route, and to 10 ps above it on the
+routed layout. Sign-off read the hit inputs' hold 8.6 ps worse than the
+flow did on a first C0 layout (-4.6 ps against a routed target of 4 ps,
+run 028), and the routed repair pads only the ends below its target.
+
+13.6 Fill fan-out and cell area
+-------------------------------
+
+Each fill bit goes to the same pin of all four slices, two on each edge of
+the spine, one pair in each slice row 133.92 um apart, so one bit's tree
+spans about 275 um of wire. A planned tree was tried (run 028): one buffer
+in each row, halfway between that row's two pins, driving them across the
+spine, with the register reaching both on one net. The register stands by
+the staging memories, so that net still spans 92 to 134 um. Placed by
+script, the tree cut the fill fan-out from 3,998 to 2,993 repeaters, but
+the trunks still took two slew buffers a bit, the area at global route did
+not fall (5,376 against 5,354 um2), and the port inputs' transitions got
+worse. The repair therefore builds the tree, with the cures off. The fill
+fan-out is counted in run 028 beside A0's 5,537 repeaters (433 um2).
+
+The cell area goal is set from the first C0 route: 5,354 um2 of cells at
+global route, plus 1.8% for the routed repair to 105 ps and the hold
+padding above, gives 5,450 um2, against B0's 5,572 um2.
