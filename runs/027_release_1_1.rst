@@ -163,6 +163,16 @@ manifests name commit e3a2586 and give those GDS files' MD5 (ccd5b118,
 16e86c7c, 453b26ed, a527c9c8 for the A0 slice and top and the B0 slice and
 top).
 
+Correction, found after the release by the hand-off's check against
+sign-off's reports (run 028): the A0 slice GDS in the hand-off (MD5
+ccd5b118, SHA-256 b6d9eba1) is not the file that the A0 sign-off runs
+judged (SHA-256 3ce83eb0). The file kept aside had already been streamed
+again by the stopped ``THREADS=4`` attempt. It differs from a new stream of
+the same DEF only in the GDS time stamps, so the layout is the one signed
+off, but the bytes are not. The other three GDS files equal the judged
+ones. The GDS writer now writes fixed time stamps, and ``make handoff``
+copies only files whose hash the revision's sign-off report records.
+
 Each folder's constraints are one file a mode and corner, with each port
 budget written against the reference pin that the revision's sign-off run
 resolved at that corner (for ``core_clk`` at the A0 top:
