@@ -196,13 +196,14 @@ $(BUILD)/tfu_top/synth.inputs $(BUILD)/tfu_top/flow.inputs: $(VIEW_FILES_tfu_top
 # resolution is in um a pixel.
 IMAGE_RESOLUTION_tfu_slice := 0.3
 IMAGE_RESOLUTION_tfu_top   := 0.5
+IMAGE_RESOLUTION_tfu_top_c0 := 0.5
 
 doc/images/%.png: $(BUILD)/%/6_final.def
 	@echo "$*: picture"
 	@$(STAGE_ENV_$*) QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
 
-images: doc/images/tfu_slice.png doc/images/tfu_top.png
+images: doc/images/tfu_slice.png doc/images/tfu_top.png doc/images/tfu_top_c0.png
 
 clean_slice:
 	rm -rf $(BUILD)/tfu_slice

@@ -178,37 +178,43 @@ Total                    51                  50.1 mW
 8.1 Revisions and files
 -----------------------
 
-Two revisions are delivered. A0 is built from the base database. B0 is the
-same design after an ECO on the frozen A0 database that meets 10 ps of hold
-uncertainty at SS and FF and a data transition of 110 ps (clock nets keep
-60 ps). ``make handoff`` builds every view of both revisions from a clean
-checkout into ``build/handoff/REVISION/LEVEL/`` (``a0`` or ``b0``,
-``tfu_slice`` or ``tfu_top``). Each folder holds the files of the following
-table and ``manifest.tsv``, which names each file with its size, MD5 sum,
-the step that made it, the build file it was taken from, the commit and the
-run. ``HANDOFF_RUN`` on make's command line names the run.
+Three revisions are delivered. A0 is built from the base database. B0 is
+the same design after an ECO on the frozen A0 database that meets 10 ps of
+hold uncertainty at SS and FF and a data transition of 110 ps (clock nets
+keep 60 ps). C0 is a new layout of the top from the frozen RTL under the B0
+limits, on a narrower die (282.528 x 263.520 um), with the B0 slice
+unchanged; its pins stand at other places than those of A0 and B0
+(Implementation Plan, Section 13.3). ``make handoff`` copies every view of
+the three revisions from the signed-off build into
+``build/handoff/REVISION/LEVEL/`` (``a0``, ``b0`` or ``c0``, ``tfu_slice``
+or ``tfu_top``) and rebuilds nothing. Every file that a sign-off run of the
+revision judged must carry the hash that the run recorded, or the hand-off
+stops. C0's slice folder holds the B0 slice. Each folder holds the files of
+the following table and ``manifest.tsv``, which names each file with its
+size, MD5 sum, the step that made it, the build file it was taken from, the
+commit and the run. ``HANDOFF_RUN`` on make's command line names the run.
 
-====================  ==========================================================
-File                  Content
-====================  ==========================================================
-``LEVEL.gds``         layout; the top's GDS holds the four slices of its revision
-``LEVEL.lef``         abstract with pins, obstructions and supply pins
-``LEVEL_SS.lib``      timing model at SS (0.63 V, 100 C), likewise ``_TT`` and
-                      ``_FF``; each corner was written in a session of its own
-``LEVEL_SS.spef``     parasitics of the level at that corner (ASAP7 has one set
-                      of RC rules, so the three files differ only in their
-                      headers)
-``LEVEL.v``           routed netlist; the top instantiates ``tfu_slice``
-``LEVEL_func_SS.sdc`` constraints of the functional mode at SS, likewise
-                      ``_TT``, ``_FF`` and ``LEVEL_shift_*.sdc`` for shift
-                      mode, with the project's own files read in line and each
-                      port budget written against the register clock pin that
-                      sign-off took for the mean clock arrival at that corner
-``LEVEL.odb``,        routed database and its DEF
+=========================  ==========================================================
+File                       Content
+=========================  ==========================================================
+``LEVEL.gds``              layout; the top's GDS holds the four slices of its revision
+``LEVEL.lef``              abstract with pins, obstructions and supply pins
+``LEVEL_SS.lib``           timing model at SS (0.63 V, 100 C), likewise ``_TT`` and
+                           ``_FF``; each corner was written in a session of its own
+``LEVEL_SS.spef``          parasitics of the level at that corner (ASAP7 has one set
+                           of RC rules, so the three files differ only in their
+                           headers)
+``LEVEL.v``                routed netlist; the top instantiates ``tfu_slice``
+``LEVEL_func_SS.sdc``      constraints of the functional mode at SS, likewise
+                           ``_TT``, ``_FF`` and ``LEVEL_shift_*.sdc`` for shift
+                           mode, with the project's own files read in line and each
+                           port budget written against the register clock pin that
+                           sign-off took for the mean clock arrival at that corner
+``LEVEL.odb``,             routed database and its DEF
 ``LEVEL.def``
-``tfu_top_views_*.sdc``  the constraints the top's views were written from
-                      (without ``set_driving_cell``)
-====================  ==========================================================
+``tfu_top_views_*.sdc``    the constraints the top's views were written from
+                           (without ``set_driving_cell``)
+=========================  ==========================================================
 
 The project's constraints count each port budget from the mean clock
 arrival at the level's registers, through a helper of the sign-off command
@@ -230,12 +236,13 @@ To use a revision, read the top's LEF and Liberty of the corner, or, for
 flat analysis, both netlists with the slice's SPEF read once for each of
 the four instances (``read_spef -path u_sliceN``) and the top's SPEF. The
 slice views of a revision are those that its top was built and signed off
-with; A0 and B0 views must not be mixed.
+with, so the views of different revisions must not be mixed.
 
 8.2 Clocks at the pins
 ----------------------
 
-Both revisions keep the base clock tree. At SS with sign-off's parasitics,
+C0 has a clock tree of its own, whose insertion delays are in its top's
+Liberty views. A0 and B0 keep the base clock tree. At SS with sign-off's parasitics,
 ``core_clk`` reaches the four slices' clock pins 192.9 to 207.9 ps after the
 top's ``core_clk`` pin, and the top's registers 431.4 ps after it on
 average (446.1 ps at most). Inside a slice the registers are clocked

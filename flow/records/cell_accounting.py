@@ -12,6 +12,7 @@ cell added by layout comes from the name that the stage gave it. The table
 is printed as reStructuredText.
 """
 
+import os
 import re
 import sys
 from collections import defaultdict
@@ -25,6 +26,12 @@ STAGES = [
     ("4_1_cts", "clock tree"),
     ("5_1_grt", "global route"),
     ("5_2_drt", "detailed route"),
+]
+
+# Stages of the C0 top after its detailed route, counted where present
+LATE_STAGES = [
+    ("5_3_tracks", "port tracks"),
+    ("5_4_repair", "routed repair"),
 ]
 
 # Kinds, by the instance names that each step gives its cells
@@ -99,6 +106,8 @@ def main():
     sizes = lef_sizes(sys.argv[2:])
     std = lambda master: not master.startswith(("fake", "tfu_"))
 
+    stages = STAGES + [stage for stage in LATE_STAGES if os.path.exists(f"{level_dir}/{stage[0]}.def")]
+
     synthesized = netlist_cells(f"{level_dir}/1_synth.v", sizes)
     born = {name: "synthesis" for name in synthesized}
     born_master = dict(synthesized)
@@ -107,7 +116,7 @@ def main():
     resized_area = defaultdict(float)
     previous = synthesized
     final = None
-    for stage, _ in STAGES:
+    for stage, _ in stages:
         cells = def_components(f"{level_dir}/{stage}.def")
         for name in cells:
             born.setdefault(name, stage)
@@ -135,7 +144,7 @@ def main():
     kept_area = sum(sizes[final[n]] for n in synthesized if n in final and std(final[n]))
     kept_synth_area = sum(sizes[synthesized[n]] for n in synthesized if n in final and std(synthesized[n]))
 
-    columns = ["synthesis"] + [stage for stage, _ in STAGES]
+    columns = ["synthesis"] + [stage for stage, _ in stages]
     order = ["synthesized logic", "tie cells"] + [k for k, _ in KINDS] + ["other repair"]
     print(f"Standard cells of {level_dir.rstrip('/').split('/')[-1]} in the routed database, "
           "by kind and by the stage that added them (cells / um2).")
@@ -174,7 +183,7 @@ def main():
     print(f"Placed without taps and fill: {placed} cells.")
     print(f"Synthesized cells kept: {sum(1 for n in synthesized if n in final)}; sizing grew their area "
           f"from {kept_synth_area:.1f} to {kept_area:.1f} um2.")
-    print("Cells removed by stage: " + ", ".join(f"{s.split('_', 2)[-1]} {removed[s]}" for s, _ in STAGES if removed[s]) + ".")
+    print("Cells removed by stage: " + ", ".join(f"{s.split('_', 2)[-1]} {removed[s]}" for s, _ in stages if removed[s]) + ".")
 
 
 if __name__ == "__main__":
