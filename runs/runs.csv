@@ -47,3 +47,9 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 027_release_1_1,2026-12-24,92b78d8,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
 027_release_1_1,2026-12-24,92b78d8,tfu_slice B0,signoff,35.8,0.0,1.5,0,0,4886.5,29504
 027_release_1_1,2026-12-24,92b78d8,tfu_top B0,signoff,51.7,0.0,2.5,0,1389,5572.0,39369
+028_c0_top E2,2026-12-24,6fcb0e6,tfu_top C0,5_1_grt,6.2,0.0,,0,,5800.2,41165
+028_c0_top E1,2026-12-24,6fcb0e6,tfu_top C0,5_1_grt,-17.6,,,0,,5455.6,39519
+028_c0_top E4,2026-12-24,6fcb0e6,tfu_top C0,5_1_grt,-19.9,-252.1,,0,,5408.0,39096
+028_c0_top E7,2026-12-24,6fcb0e6,tfu_top C0,5_1_grt,2.2,0.0,,0,,5376.2,37594
+028_c0_top T2,2026-12-24,6fcb0e6,tfu_top C0,5_1_grt,-127.6,-1881.2,,0,,6027.8,44118
+028_c0_top,2026-12-24,6fcb0e6,tfu_top C0,signoff,13.9,0.0,4.6,0,912,5415.1,39038

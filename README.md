@@ -56,8 +56,12 @@ counts. The following table gives the state of each revision at release
 | A0 | `tfu_slice`, SIGNOFF PASS | `tfu_top`, SIGNOFF OPEN on DRC rows M4.W.3 and M4.S.2 | 13 of 13 | 92b78d8, 027 |
 | B0 | `tfu_slice-b0`, SIGNOFF PASS | `tfu_top-b0`, SIGNOFF OPEN on DRC rows M4.W.3 and M4.S.2 | 13 of 13 | 92b78d8, 027 |
 
-C0, a new implementation of the top on the B0 slice for area, is in work
-and has no signed-off figure yet.
+C0 is a new layout of the top on the B0 slice under the B0 limits, on a die
+of 74,451.8 um2 against 76,927.8 um2, with 5,415.1 um2 of cells against
+B0's 5,572.0 um2 (run 028). In this session's build `tfu_top-c0` passed
+every check but the same two DRC tool rows (and `levels`, until the B0
+slice's new GDS had its own run), with 13 of 13 own checks and the top
+proved equal to the frozen RTL; its clean-checkout run is release 1.2.
 
 Both open rows are tool rows (Section 3). The top's DRC does not draw the pins
 of the memories nested in the slices, and the own check `nested_boxes` finds
