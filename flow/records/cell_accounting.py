@@ -5,11 +5,12 @@
 
 """Counts a level's cells by the stage that added them and by their kind.
 
-usage: cell_accounting.py LEVEL_DIR LEF...
+usage: cell_accounting.py LEVEL_DIR LEF... [--eco ECO_DIR]
 
-LEVEL_DIR holds the synthesized netlist and each stage's DEF. The kind of a
-cell added by layout comes from the name that the stage gave it. The table
-is printed as reStructuredText.
+LEVEL_DIR holds the synthesized netlist and each stage's DEF. ECO_DIR, if
+given, holds the DEFs of the B0 ECO on that level, whose stages then follow
+the level's own. The kind of a cell added by layout comes from the name that
+the stage gave it. The table is printed as reStructuredText.
 """
 
 import os
@@ -32,6 +33,12 @@ STAGES = [
 LATE_STAGES = [
     ("5_3_tracks", "port tracks"),
     ("5_4_repair", "routed repair"),
+]
+
+# Stages of the B0 ECO on a level, counted where present in its own folder
+ECO_STAGES = [
+    ("8_0_tracks", "B0 port tracks"),
+    ("8_3_final", "B0 ECO"),
 ]
 
 # Kinds, by the instance names that each step gives its cells
@@ -100,13 +107,28 @@ def kind_of(name, master, stage):
 
 
 def main():
-    if len(sys.argv) < 3:
+    args = sys.argv[1:]
+    eco_dir = None
+    if "--eco" in args:
+        at = args.index("--eco")
+        if at + 1 >= len(args):
+            sys.exit(__doc__)
+        eco_dir = args[at + 1]
+        del args[at:at + 2]
+    if len(args) < 2:
         sys.exit(__doc__)
-    level_dir = sys.argv[1]
-    sizes = lef_sizes(sys.argv[2:])
+    level_dir = args[0]
+    sizes = lef_sizes(args[1:])
     std = lambda master: not master.startswith(("fake", "tfu_"))
 
     stages = STAGES + [stage for stage in LATE_STAGES if os.path.exists(f"{level_dir}/{stage[0]}.def")]
+    paths = {stage: f"{level_dir}/{stage}.def" for stage, _ in stages}
+    if eco_dir is not None:
+        eco = [stage for stage in ECO_STAGES if os.path.exists(f"{eco_dir}/{stage[0]}.def")]
+        if not eco:
+            sys.exit(f"{eco_dir}: no DEF of an ECO stage")
+        stages += eco
+        paths.update({stage: f"{eco_dir}/{stage}.def" for stage, _ in eco})
 
     synthesized = netlist_cells(f"{level_dir}/1_synth.v", sizes)
     born = {name: "synthesis" for name in synthesized}
@@ -117,7 +139,7 @@ def main():
     previous = synthesized
     final = None
     for stage, _ in stages:
-        cells = def_components(f"{level_dir}/{stage}.def")
+        cells = def_components(paths[stage])
         for name in cells:
             born.setdefault(name, stage)
             born_master.setdefault(name, cells[name])
@@ -146,7 +168,8 @@ def main():
 
     columns = ["synthesis"] + [stage for stage, _ in stages]
     order = ["synthesized logic", "tie cells"] + [k for k, _ in KINDS] + ["other repair"]
-    print(f"Standard cells of {level_dir.rstrip('/').split('/')[-1]} in the routed database, "
+    name = level_dir.rstrip('/').split('/')[-1] + (" with the B0 ECO" if eco_dir else "")
+    print(f"Standard cells of {name} in the routed database, "
           "by kind and by the stage that added them (cells / um2).")
     print()
     widths = [20] + [14] * (len(columns) + 1)
