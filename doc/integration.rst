@@ -261,15 +261,18 @@ bench without cell delays, so glitch power is left out): 69.1 mW a slice, of
 which 58.1 mW are its memories' stated powers, and 308.5 mW for the whole
 unit, of which 276.4 mW are the four slices (runs 021 and 024; B0 adds
 under 0.1 mW). Static IR drop with ideal supplies: 0.95% of VDD inside a
-slice (budget 1.0%) and 1.73% at the top (budget 2.0%), in both revisions.
-The memories' powers are estimates, as stated in Section 7.
+slice (budget 1.0%) and 1.73% at the top (budget 2.0%), in A0 and B0. The
+C0 top gives 307.9 mW for the unit and 1.98% of drop at the top, with the
+worst point at the middle row of ``u_slice0`` (run 029). The memories'
+powers are estimates, as stated in Section 7.
 
 8.4 Pins
 --------
 
-The pins by edge are those of Section 4 in both revisions; B0 kept every
-pin, its order, the outline, the macros and the clock tree, as the B0
-sign-off's frozen check confirms.
+The pins by edge are those of Section 4 in all three revisions, and C0's
+stand on the same edges at other places; B0 kept every pin, its order, the
+outline, the macros and the clock tree, as the B0 sign-off's frozen check
+confirms.
 
 8.5 What changed in B0
 ----------------------
@@ -299,11 +302,17 @@ sign-off's frozen check confirms.
   BUFx4 driving cell and 10 fF load of the constraints. A chip that drives
   those inputs more weakly, or loads the outputs more, should time them
   again with its own drivers.
-- DRC of the top (both revisions): two M4 rules stand open as tool rows at
+- DRC of the top (all three revisions): two M4 rules stand open as tool rows at
   the slices' memory pins, which the own check ``nested_boxes`` places and
   finds every marker on.
 - The memories are black boxes with typical timing only; their layout,
   power and timing at SS and FF are estimates.
 - No LVS deck exists for ASAP7: sign-off traced metal and vias to the cells'
   pins and extracted no device. No antenna rules exist for the kit.
-- The hand-off views were not read back by a chip-level flow.
+- The hand-off views were not read back by a chip-level flow. At release
+  1.2 each top's folder was loaded alone in fresh timing sessions, by
+  revision, mode and corner (run 029, Section 7). Its SPEF is the flow's
+  own extraction, not sign-off's, and the hold slack read there was up to
+  9.0 ps more optimistic than sign-off's (5.5 ps at FF): the sign-off figures
+  of the release record, not those of a session on the folder, are the
+  level's figures.

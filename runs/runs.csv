@@ -53,3 +53,8 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 028_c0_top E7,2026-12-24,6fcb0e6,tfu_top C0,5_1_grt,2.2,0.0,,0,,5376.2,37594
 028_c0_top T2,2026-12-24,6fcb0e6,tfu_top C0,5_1_grt,-127.6,-1881.2,,0,,6027.8,44118
 028_c0_top,2026-12-24,6fcb0e6,tfu_top C0,signoff,13.9,0.0,4.6,0,912,5415.1,39038
+029_release_1_2,2026-12-24,515b8e5,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
+029_release_1_2,2026-12-24,515b8e5,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
+029_release_1_2,2026-12-24,515b8e5,tfu_slice B0,signoff,35.8,0.0,1.5,0,0,4886.5,29504
+029_release_1_2,2026-12-24,515b8e5,tfu_top B0,signoff,51.7,0.0,2.5,0,1389,5572.0,39369
+029_release_1_2,2026-12-24,515b8e5,tfu_top C0,signoff,13.9,0.0,4.6,0,912,5415.1,39038
