@@ -205,8 +205,9 @@ The own checks (``make own_checks_c0``) passed 13 of 13: scan 39,362 of
 39,362 flops on chains and every chain flushed, flat timing of the unit with
 the B0 slice at +8.8 ps setup (SS) and +1.6 ps hold (FF) in both modes,
 ``core_clk`` skew 65.0 ps, hold buffers 8.23% of cell area, SLVT 6.3% of
-cells. The equivalence checker proved the C0 top (``make eqcheck_c0_top``)
-equal to the frozen RTL, with the slices compared at their pins.
+cells. The equivalence checker proved the C0 top (its C0 top target in the
+tools' make include) equal to the frozen RTL, with the slices compared at
+their pins.
 
 6 Open and not done
 ===================

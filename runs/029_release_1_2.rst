@@ -15,8 +15,8 @@ built both levels of A0 to GDS, ran the sign-off command on ``tfu_slice``
 and ``tfu_top`` and the own checks of A0, the B0 ECO of both levels, the
 sign-off command on ``tfu_slice-b0`` and ``tfu_top-b0`` and the own checks
 of B0, then the C0 top (``make c0``), the sign-off command on
-``tfu_top-c0`` and the own checks of C0. ``make eqcheck_c0_top`` followed
-in the same build.
+``tfu_top-c0`` and the own checks of C0. The equivalence checker's C0 top
+target (in the tools' make include) followed in the same build.
 
 Beside it, in folders of their own (``--out build/signoff_release/NAME``),
 the sign-off command ran once more on each of the five configurations with
@@ -64,7 +64,7 @@ files of run 027 still held stream dates, so their MD5s differ from these.
   own checks (C0): 13 passed, 0 failed
 
 ``make signoff`` exited 0. The A0 and B0 verdicts are those of run 027.
-``make eqcheck_c0_top`` proved the C0 top equal to the frozen RTL, with
+The equivalence checker proved the C0 top equal to the frozen RTL, with
 the slices compared at their pins (EQUIVALENT, exit 0, 8 s).
 
 Figures of the five runs (ns, mW, um2):
