@@ -231,9 +231,10 @@ Section 8.6).
 8 CI
 ====
 
-A clean clone of 515b8e5, with an empty ``HOME``, ran ``.ci/run`` in run
-028: 10 passed, 0 failed. The commits after 515b8e5 change documents,
-records and the layout picture only.
+A clean clone of 515b8e5, with an empty ``HOME``, ran ``.ci/run`` before
+this run (10 passed, 0 failed), and so did a clean clone of bef50fe, the
+first commit of this record (10 passed, 0 failed, 7 minutes). The commits
+after 515b8e5 change documents, records and the layout picture only.
 
 9 Open
 ======
