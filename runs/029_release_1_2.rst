@@ -228,6 +228,12 @@ GDS with its own rules; the read-back's figures are therefore not sign-off
 figures, as the integration notes say (Lilypad-TFU Integration Notes,
 Section 8.6).
 
+The ``tfu_top-b0`` rows of ``runs/signoff.csv`` held the figures of run
+024 (run 027, Section 2). A further run of ``tfu_top-b0`` with ``--record``
+on the release build, in a folder of its own, wrote this run's B0 top
+figures there (setup 0.05167 ns, hold 0.002537 ns, cell area 5,571.98 um2);
+it ended SIGNOFF OPEN on the same DRC rows.
+
 8 CI
 ====
 

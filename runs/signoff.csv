@@ -44,19 +44,19 @@ tfu_top,timed_endpoints,39416
 tfu_top,wire_length_um,775978
 tfu_top-b0,bench_cycles,4000
 tfu_top-b0,bench_hits_per_kcycle,1000
-tfu_top-b0,cell_area_um2,5569.01
+tfu_top-b0,cell_area_um2,5571.98
 tfu_top-b0,core_area_um2,21089
 tfu_top-b0,die_area_um2,76927.8
 tfu_top-b0,excepted_endpoints,324
 tfu_top-b0,exceptions,8
-tfu_top-b0,hold_slack_ns,0.001065
+tfu_top-b0,hold_slack_ns,0.002537
 tfu_top-b0,max_delays_ns,0.937
 tfu_top-b0,period_ns,0.937
-tfu_top-b0,power_mw,308.477
-tfu_top-b0,setup_slack_ns,0.058564
+tfu_top-b0,power_mw,308.489
+tfu_top-b0,setup_slack_ns,0.05167
 tfu_top-b0,synth_cells,18769
 tfu_top-b0,timed_endpoints,39416
-tfu_top-b0,wire_length_um,776003
+tfu_top-b0,wire_length_um,786176
 tfu_top-c0,bench_cycles,4000
 tfu_top-c0,bench_hits_per_kcycle,1000
 tfu_top-c0,cell_area_um2,5415.07
