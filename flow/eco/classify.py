@@ -3,14 +3,6 @@
 # classify.py  Failing hold ends and transitions by class
 # ============================================================================
 
-"""Reads the reports of timing_report.tcl in one folder and prints tables.
-
-usage: classify.py [--title TEXT] FOLDER
-
-FOLDER holds PART_MODE_CORNER.figures, .hold_ends.tsv and .slew.tsv for the
-parts slice, top and flat. The tables are reStructuredText.
-"""
-
 import argparse
 import csv
 import os
@@ -132,7 +124,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--title", default="Routed timing")
     parser.add_argument("--hold-limit", default="0", help="the slack under which hold ends were listed, ps")
-    parser.add_argument("folder")
+    parser.add_argument("folder", help="PART_MODE_CORNER.figures, .hold_ends.tsv and .slew.tsv of each part")
     args = parser.parse_args()
 
     runs = []

@@ -3,35 +3,6 @@
 # legalize.py  Incremental legalization of ECO cells
 # ============================================================================
 
-"""Places new and resized cells of an ECO on legal sites near their targets.
-
-usage: legalize.py --def EDITED.def --cells CELLS.tsv --lef LEF... \\
-                   --budget N --max-um D --tcl OUT.tcl --report OUT.rpt
-
-CELLS.tsv lists the cells to place, one a line: name, kind (new, or resized
-for a base cell that changed size or place) and target x and y in um, the
-base place of a base cell. Every other cell keeps its place. A cell goes to
-the nearest run of free or filler sites within D um of its target. Where no
-such run is in reach, one neighbour is moved into free sites of its row to
-make room, and counted. Fillers under a placed cell are removed, and the
-gaps are filled again after routing. The script fails when a cell finds no
-place or when the moved cells exceed the budget.
-
-The method follows two placement references. "iPL - Placement Tool:
-Introduction to the iPL Placement Tool", Section 2.1, splits placement into
-global placement, legalization and detailed placement and lists incremental
-legalization among its functions; Section 2.2 (Tool API) gives the
-incremental legalizer a list of changed cells (runIncrLG) and the free space
-of a range of rows and sites (obtainAvailableWhiteSpaceList); Section 5
-bounds a cell's move with the [LG] max_displacement parameter. Here the
-changed cells of CELLS.tsv are that list, a row's free and filler sites are
-its white space, and --max-um is the bound. "AMF-Placer 2.0: GlobalPlacer
-Class Reference", public member functions, bounds the displacement of
-neighbouring elements (setNeighborDisplacementUpperbound); here a neighbour
-may move within its own row only, to make room, and each such move counts
-against --budget.
-"""
-
 import argparse
 import bisect
 import re
@@ -216,6 +187,13 @@ def clear_filler(rows_of_filler, name):
                 row.owner[site] = None
 
 
+# Each cell of --cells (name, new or resized, target x and y in um) goes to
+# the nearest run of free or filler sites within --max-um of its target.
+# Where none is in reach, one neighbour moves within its own row to make
+# room, and each such move counts against --budget. The method follows
+# "iPL - Placement Tool: Introduction to the iPL Placement Tool", Sections
+# 2.1, 2.2 and 5, and "AMF-Placer 2.0: GlobalPlacer Class Reference", public
+# member functions (setNeighborDisplacementUpperbound).
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)

@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
-"""Write a constraints file with the project's own sourced files in line.
+# ============================================================================
+# sdc_inline.py  Constraints with the project's sourced files in line
+# ============================================================================
 
-Generated hand-off SDCs come from this script: each line that sources a file
-beside the script (the B0 files read the base file, the top reads its
-crossing constraints) is replaced by that file's lines. Other lines,
-set_driving_cell included, stay as they are.
-"""
 import argparse
 import pathlib
 import re
@@ -32,7 +29,15 @@ def lines_of(path: pathlib.Path, depth: int = 0) -> list[str]:
 
 
 def main() -> int:
-    parser = argparse.ArgumentParser(description=__doc__)
+    description = """\
+Write a constraints file with the project's own sourced files in line.
+
+Generated hand-off SDCs come from this script: each line that sources a file
+beside the script (the B0 files read the base file, the top reads its
+crossing constraints) is replaced by that file's lines. Other lines,
+set_driving_cell included, stay as they are.
+"""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("sdc", type=pathlib.Path)
     parser.add_argument("out", type=pathlib.Path)
     args = parser.parse_args()

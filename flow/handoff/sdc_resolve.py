@@ -1,24 +1,8 @@
 #!/usr/bin/env python3
-"""Write a hand-off constraints file that a flow without the sign-off command
-can read.
+# ============================================================================
+# sdc_resolve.py  Hand-off constraints without the sign-off helper
+# ============================================================================
 
-Generated hand-off SDCs come from this script. The project's constraints
-count port budgets from the mean clock arrival at the registers: they source
-the sign-off command's SDC helper and set each budget against the reference
-pin that the helper resolves in the session. This script takes the project's
-SDC of one mode, with its own sourced files read in line (sdc_inline.py),
-and the constraints as sign-off read them in one run, mode and corner
-(timing/MODE/CORNER/effective.sdc of that run). In the copy
-
-- the line that sources the helper is left out,
-- each line 'set VAR [at_mean_arrival CLOCK]' is left out, and
-- each '{*}$VAR' becomes '-clock CLOCK -reference_pin [get_pins {PIN}]',
-  with the pin that sign-off's constraints give every port budget of CLOCK.
-
-Nothing of the helper is copied. The script fails when a clock has no
-reference pin or more than one in sign-off's constraints, when a variable is
-used that no such line sets, or when any call of the helper is left.
-"""
 import argparse
 import pathlib
 import re
@@ -49,7 +33,28 @@ def reference_pins(path: pathlib.Path) -> dict[str, str]:
 
 
 def main() -> int:
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    description = """\
+Write a hand-off constraints file that a flow without the sign-off command
+can read.
+
+Generated hand-off SDCs come from this script. The project's constraints
+count port budgets from the mean clock arrival at the registers: they source
+the sign-off command's SDC helper and set each budget against the reference
+pin that the helper resolves in the session. This script takes the project's
+SDC of one mode, with its own sourced files read in line (sdc_inline.py),
+and the constraints as sign-off read them in one run, mode and corner
+(timing/MODE/CORNER/effective.sdc of that run). In the copy
+
+- the line that sources the helper is left out,
+- each line 'set VAR [at_mean_arrival CLOCK]' is left out, and
+- each '{*}$VAR' becomes '-clock CLOCK -reference_pin [get_pins {PIN}]',
+  with the pin that sign-off's constraints give every port budget of CLOCK.
+
+Nothing of the helper is copied. The script fails when a clock has no
+reference pin or more than one in sign-off's constraints, when a variable is
+used that no such line sets, or when any call of the helper is left.
+"""
+    parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--sdc", type=pathlib.Path, required=True, help="the project's SDC of one mode")
     parser.add_argument("--effective", type=pathlib.Path, required=True,
                         help="timing/MODE/CORNER/effective.sdc of a sign-off run")

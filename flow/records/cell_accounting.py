@@ -3,16 +3,6 @@
 # cell_accounting.py  Cells and cell area by kind and by stage
 # ============================================================================
 
-"""Counts a level's cells by the stage that added them and by their kind.
-
-usage: cell_accounting.py LEVEL_DIR LEF... [--eco ECO_DIR]
-
-LEVEL_DIR holds the synthesized netlist and each stage's DEF. ECO_DIR, if
-given, holds the DEFs of the B0 ECO on that level, whose stages then follow
-the level's own. The kind of a cell added by layout comes from the name that
-the stage gave it. The table is printed as reStructuredText.
-"""
-
 import os
 import re
 import sys
@@ -106,17 +96,29 @@ def kind_of(name, master, stage):
     return "other repair"
 
 
+USAGE = """\
+Counts a level's cells by the stage that added them and by their kind.
+
+usage: cell_accounting.py LEVEL_DIR LEF... [--eco ECO_DIR]
+
+LEVEL_DIR holds the synthesized netlist and each stage's DEF. ECO_DIR, if
+given, holds the DEFs of the B0 ECO on that level, whose stages then follow
+the level's own. The kind of a cell added by layout comes from the name that
+the stage gave it. The table is printed as reStructuredText.
+"""
+
+
 def main():
     args = sys.argv[1:]
     eco_dir = None
     if "--eco" in args:
         at = args.index("--eco")
         if at + 1 >= len(args):
-            sys.exit(__doc__)
+            sys.exit(USAGE)
         eco_dir = args[at + 1]
         del args[at:at + 2]
     if len(args) < 2:
-        sys.exit(__doc__)
+        sys.exit(USAGE)
     level_dir = args[0]
     sizes = lef_sizes(args[1:])
     std = lambda master: not master.startswith(("fake", "tfu_"))

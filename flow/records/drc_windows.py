@@ -3,16 +3,6 @@
 # drc_windows.py  Sampled DRC windows and markers of sign-off draws
 # ============================================================================
 
-"""Counts the windows and markers of one or more DRC draws of a level.
-
-usage: drc_windows.py --def FINAL.def DRAW_FOLDER...
-
-Each folder is a sign-off run's drc folder, with windowN.gds clips and
-violations.txt. The die is cut into windows of 10 um or a little less. A clip holds the window and a margin; its window is the grid
-cell that its layers' bounding boxes are centred in, each layer voting by
-its extent on the axes where the clip cuts it.
-"""
-
 import argparse
 import collections
 import glob
@@ -24,6 +14,9 @@ import sys
 import klayout.db as kdb
 
 
+# The die is cut into windows of 10 um or a little less. A clip holds its
+# window and a margin, so its window is the grid cell that its layers'
+# bounding boxes are centred in.
 def window_of(path, width, height, columns, rows):
     layout = kdb.Layout()
     layout.read(path)

@@ -3,19 +3,6 @@
 # port_nets.py  Routes of the port nets that sign-off finds over a slew limit
 # ============================================================================
 
-"""Prints, for each pin of sign-off's max_slew report that is over its
-limit, the net that drives it and that net's wire over the slice it crosses:
-M6 length and pieces over the slice, and each neighbouring net at one and
-two tracks (64 and 128 nm between centres) with the parallel length.
-
-usage: port_nets.py --def TOP.def --slice-lef SLICE.lef --slew max_slew.rpt
-                    [--nets REGEX] [--limit N]
-
-The DEF is read by flow/eco/port_tracks.py. Pins are matched to nets by the
-DEF's net connections; a pin that is a port names its net. The script fails
-on a report line that it cannot read and on a pin whose net it cannot find.
-"""
-
 import argparse
 import os
 import re
@@ -58,7 +45,17 @@ def pin_nets(body):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    description = """\
+Prints, for each pin of sign-off's max_slew report that is over its
+limit, the net that drives it and that net's wire over the slice it crosses:
+M6 length and pieces over the slice, and each neighbouring net at one and
+two tracks (64 and 128 nm between centres) with the parallel length.
+
+The DEF is read by flow/eco/port_tracks.py. Pins are matched to nets by the
+DEF's net connections; a pin that is a port names its net. The script fails
+on a report line that it cannot read and on a pin whose net it cannot find.
+"""
+    parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--slew", required=True, help="sign-off's max_slew.rpt")

@@ -3,20 +3,6 @@
 # rerouted_nets.py  Nets whose routes differ between two DEFs of one design
 # ============================================================================
 
-"""Lists the nets whose routing differs between a start DEF and a later DEF
-of the same design, in groups: the port buses over the slices (by bus, with
-the count of bits), the nets that a plan named to route again
-(port_tracks.py's Tcl, 'port_track_nets'), the other nets whose wires
-changed, and the nets that only the later DEF has.
-
-usage: rerouted_nets.py --start A.def --final B.def [--plan PLAN.tcl]
-                        [--buses REGEX] > LIST.txt
-
-A net's routing is the text of its ROUTED statements; a net whose text
-differs in any way counts, a moved via as much as a new wire. The script
-fails on a DEF without a NETS section.
-"""
-
 import argparse
 import re
 import sys
@@ -41,7 +27,18 @@ def routes(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    description = """\
+Lists the nets whose routing differs between a start DEF and a later DEF
+of the same design, in groups: the port buses over the slices (by bus, with
+the count of bits), the nets that a plan named to route again
+(port_tracks.py's Tcl, 'port_track_nets'), the other nets whose wires
+changed, and the nets that only the later DEF has.
+
+A net's routing is the text of its ROUTED statements; a net whose text
+differs in any way counts, a moved via as much as a new wire. The script
+fails on a DEF without a NETS section.
+"""
+    parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--plan")
