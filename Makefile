@@ -57,26 +57,62 @@ MACRO_LEFS_tfu_top    := $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) \
 # Content stamps
 # ----------------------------------------------------------------------------
 
-# A stamp changes only when the content of its inputs does, so that a touched
-# but unchanged file rebuilds nothing. The optional second argument holds the
-# settings that the stages get, which count as inputs too.
+# A stamp holds the md5 sums of its inputs and, as a last line, of the
+# settings that its stages get. Its text is compared when make first looks at
+# the stamp (second expansion), and the stamp is written again only when that
+# text has changed. A touched but unchanged input therefore rebuilds nothing,
+# and make -n on a built tree lists nothing. Paths in the build folder are
+# written as build/, so that a tree read under another path stays current.
+.SECONDEXPANSION:
+
+stamp_path     = sed 's|  $(BUILD)/|  build/|'
+stamp_settings = echo '$(subst $(BUILD)/,build/,$(1))' | md5sum | sed 's/-$$/settings/'
+stamp_text     = { md5sum $(1) | $(stamp_path); $(if $(2),$(call stamp_settings,$(2));) }
+
+# stamp_changed: stamp, inputs, settings. FORCE when the stamp is missing or
+# its text differs from the inputs' text now.
+stamp_changed = $(shell { $(call stamp_text,$(2),$(3)); } 2> /dev/null | cmp -s - $(1) || echo FORCE)
+
 define stamp
 	@mkdir -p $(dir $@)
 	@md5sum $(1) > $@.new
-	$(if $(2),@echo '$(2)' | md5sum | sed 's/-$$/settings/' >> $@.new)
+	@$(stamp_path) -i $@.new
+	$(if $(2),@$(call stamp_settings,$(2)) >> $@.new)
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/%/synth.inputs: FORCE
-	$(call stamp,$(RTL_FILES_$*) $(SDC_FILES_$*) $(VIEW_FILES_$*) tools/synth.tcl)
+# A record is the same text for a single step, written when the step ends.
+# The step is forced when its record differs. A missing record counts as
+# current, because a tree built before records were kept has none, and a
+# step that has never run is made anyway.
+record_changed = $(if $(wildcard $(1)),$(call stamp_changed,$(1),$(2),$(3)))
 
-# Shared scripts, level scripts and constraints. Each stage also depends on
-# its own script, so that a change there reruns that stage and the later ones.
+define record
+	@$(call stamp_text,$(2),$(3)) > $(1)
+endef
+
+# Inputs of the synthesis stamp and the layout stamp of a level
+synth_inputs = $(RTL_FILES_$(1)) $(SDC_FILES_$(1)) $(VIEW_FILES_$(1)) tools/synth.tcl
+
+# Shared scripts, level scripts and constraints. Each stage also keeps a
+# record of its own script, so that a change there reruns that stage and the
+# later ones.
 STAGE_SCRIPTS := $(wildcard flow/common/[0-9]_*)
 
-$(BUILD)/%/flow.inputs: FORCE
-	$(call stamp,$(filter-out %/image.tcl $(STAGE_SCRIPTS),$(wildcard flow/common/*.tcl flow/common/*.py flow/$*/*)) \
-	  $(wildcard tools/hooks/*.tcl) $(HOOK_FILES_$*) $(SDC_FILES_$*) $(VIEW_FILES_$*),$(STAGE_ENV_$*) $(ROUTE_ENV_$*))
+flow_inputs   = $(filter-out %/image.tcl $(STAGE_SCRIPTS),$(wildcard flow/common/*.tcl flow/common/*.py flow/$(1)/*)) \
+                $(wildcard tools/hooks/*.tcl) $(HOOK_FILES_$(1)) $(SDC_FILES_$(1)) $(VIEW_FILES_$(1))
+flow_settings = $(STAGE_ENV_$(1)) $(ROUTE_ENV_$(1))
+
+$(BUILD)/%/synth.inputs: $$(call stamp_changed,$$@,$$(call synth_inputs,$$*))
+	$(call stamp,$(call synth_inputs,$*))
+
+$(BUILD)/%/flow.inputs: $$(call stamp_changed,$$@,$$(call flow_inputs,$$*),$$(call flow_settings,$$*))
+	$(call stamp,$(call flow_inputs,$*),$(call flow_settings,$*))
+
+# stage_changed, stage_record: level, stage, script when not the shared one
+stage_script   = $(or $(3),flow/common/$(2).tcl)
+stage_changed  = $(call record_changed,$(BUILD)/$(1)/$(2).inputs,$(call stage_script,$(1),$(2),$(3)))
+stage_record   = $(call record,$(BUILD)/$(1)/$(2).inputs,$(call stage_script,$(1),$(2),$(3)))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -116,42 +152,53 @@ ROUTE_ENV_tfu_top = FAST_LIB_FILES="$(LIBS_FF)" \
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.inputs
 	$(call run_synth,$*)
 
-$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/flow.inputs flow/common/2_1_floorplan.tcl
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/flow.inputs $$(call stage_changed,$$*,2_1_floorplan)
 	$(call run_stage,$*,2_1_floorplan)
+	$(call stage_record,$*,2_1_floorplan)
 
-$(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb flow/common/2_2_pdn.tcl
+$(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb $$(call stage_changed,$$*,2_2_pdn)
 	$(call run_stage,$*,2_2_pdn)
+	$(call stage_record,$*,2_2_pdn)
 
-$(BUILD)/%/2_3_scan.odb: $(BUILD)/%/2_2_pdn.odb flow/common/2_3_scan.tcl
+$(BUILD)/%/2_3_scan.odb: $(BUILD)/%/2_2_pdn.odb $$(call stage_changed,$$*,2_3_scan)
 	$(call run_stage,$*,2_3_scan)
+	$(call stage_record,$*,2_3_scan)
 
-$(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_3_scan.odb flow/common/3_1_gplace.tcl
+$(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_3_scan.odb $$(call stage_changed,$$*,3_1_gplace)
 	$(call run_stage,$*,3_1_gplace)
+	$(call stage_record,$*,3_1_gplace)
 
-$(BUILD)/%/3_2_place.odb: $(BUILD)/%/3_1_gplace.odb flow/common/3_2_place.tcl
+$(BUILD)/%/3_2_place.odb: $(BUILD)/%/3_1_gplace.odb $$(call stage_changed,$$*,3_2_place)
 	$(call run_stage,$*,3_2_place)
+	$(call stage_record,$*,3_2_place)
 
-$(BUILD)/%/4_1_cts.odb: $(BUILD)/%/3_2_place.odb flow/common/4_1_cts.tcl
+$(BUILD)/%/4_1_cts.odb: $(BUILD)/%/3_2_place.odb $$(call stage_changed,$$*,4_1_cts)
 	$(call run_stage,$*,4_1_cts,$(ROUTE_ENV_$*))
+	$(call stage_record,$*,4_1_cts)
 
 # The top loads the slice's fast view from the clock tree on.
 $(BUILD)/tfu_top/4_1_cts.odb: $(SLICE_VIEWS)/tfu_slice_FF.lib
 
-$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_1_cts.odb flow/common/5_1_grt.tcl
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_1_cts.odb $$(call stage_changed,$$*,5_1_grt)
 	$(call run_stage,$*,5_1_grt,$(ROUTE_ENV_$*))
+	$(call stage_record,$*,5_1_grt)
 
-$(BUILD)/%/5_2_drt.odb: $(BUILD)/%/5_1_grt.odb flow/common/5_2_drt.tcl
+$(BUILD)/%/5_2_drt.odb: $(BUILD)/%/5_1_grt.odb $$(call stage_changed,$$*,5_2_drt)
 	$(call run_stage,$*,5_2_drt,$(ROUTE_ENV_$*))
+	$(call stage_record,$*,5_2_drt)
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def: $(BUILD)/%/5_2_drt.odb flow/common/6_final.tcl
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def: $(BUILD)/%/5_2_drt.odb $$(call stage_changed,$$*,6_final)
 	$(call run_stage,$*,6_final,$(ROUTE_ENV_$*) FILL_CELLS="$(FILL_CELLS)")
+	$(call stage_record,$*,6_final)
 
-# The GDS is streamed again whenever the final DEF changes.
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/6_gds.py
+# The GDS is streamed again whenever the final DEF or a merged layout
+# changes.
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $$(GDS_FILES_$$*) $$(call stage_changed,$$*,6_gds,flow/common/6_gds.py)
 	@echo "$*: 6_gds"
 	@$(STAGE_ENV_$*) GDS_FILES="$(CELL_GDS) $(GDS_FILES_$*)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
 	  $(PYTHON) flow/common/6_gds.py $< $@ > $(BUILD)/$*/logs/6_gds.log 2>&1 || \
 	  { tail -n 20 $(BUILD)/$*/logs/6_gds.log; exit 1; }
+	$(call stage_record,$*,6_gds,flow/common/6_gds.py)
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
@@ -162,8 +209,9 @@ VIEW_CORNERS := SS TT FF
 # The abstract comes with the slow corner's session.
 $(SLICE_VIEWS)/tfu_slice.lef: $(SLICE_VIEWS)/tfu_slice_SS.lib
 
-$(SLICE_VIEWS)/tfu_slice_%.lib: $(BUILD)/tfu_slice/6_final.odb flow/common/7_views.tcl
+$(SLICE_VIEWS)/tfu_slice_%.lib: $(BUILD)/tfu_slice/6_final.odb $$(call stage_changed,tfu_slice,7_views_$$*,flow/common/7_views.tcl)
 	$(call run_views,tfu_slice,$*,$(LIBS_$*))
+	$(call stage_record,tfu_slice,7_views_$*,flow/common/7_views.tcl)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -198,10 +246,12 @@ IMAGE_RESOLUTION_tfu_slice := 0.3
 IMAGE_RESOLUTION_tfu_top   := 0.5
 IMAGE_RESOLUTION_tfu_top_c0 := 0.5
 
-doc/images/%.png: $(BUILD)/%/6_final.def
+doc/images/%.png: $(BUILD)/%/6_final.def \
+    $$(call record_changed,$$(BUILD)/$$*/image.inputs,flow/common/image.tcl,$$(IMAGE_RESOLUTION_$$*))
 	@echo "$*: picture"
 	@$(STAGE_ENV_$*) QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+	$(call record,$(BUILD)/$*/image.inputs,flow/common/image.tcl,$(IMAGE_RESOLUTION_$*))
 
 images: doc/images/tfu_slice.png doc/images/tfu_top.png doc/images/tfu_top_c0.png
 
@@ -258,7 +308,6 @@ C0 := $(BUILD)/tfu_top_c0
 
 $(C0)/synth.inputs $(C0)/flow.inputs: $(VIEW_FILES_tfu_top_c0)
 $(C0)/4_1_cts.odb: $(B0_SLICE_VIEWS)/tfu_slice_FF.lib
-$(C0)/6_final.gds: $(GDS_FILES_tfu_top_c0)
 
 # Port tracks: B0's port-track stage, planned on the routed DEF and run on the
 # routed database before the final stage. With the pins on free tracks, each
@@ -270,10 +319,12 @@ C0_TRACK_ENV = TRACK_STAGE=5_3 BASE_DB=$(C0)/5_2_drt.odb $(PORT_TRACK_ENV)
 C0_TRACK_NETS = hit_.*|bvh_in_.*|bvh_out_.*|l2_req_.*|l2_fill_.*
 C0_TRACK_ARGS = $(PORT_TRACK_ARGS) --nets '$(C0_TRACK_NETS)'
 
-$(C0)/tracks.inputs: FORCE
-	$(call stamp,flow/eco/port_tracks.py flow/eco/8_0_tracks.tcl flow/eco/port_wires.tcl,$(PORT_TRACK_ARGS) $(C0_TRACK_NETS) $(C0_TRACK_ENV))
+C0_TRACK_SETTINGS = $(PORT_TRACK_ARGS) $(C0_TRACK_NETS) $(C0_TRACK_ENV)
 
-$(C0)/5_3_plan.tcl: $(C0)/5_2_drt.odb $(B0_SLICE_VIEWS)/tfu_slice.lef flow/eco/port_tracks.py $(C0)/tracks.inputs
+$(C0)/tracks.inputs: $$(call stamp_changed,$$@,$$(TRACK_SCRIPTS),$$(C0_TRACK_SETTINGS))
+	$(call stamp,$(TRACK_SCRIPTS),$(C0_TRACK_SETTINGS))
+
+$(C0)/5_3_plan.tcl: $(C0)/5_2_drt.odb $(B0_SLICE_VIEWS)/tfu_slice.lef $(C0)/tracks.inputs
 	@echo "tfu_top_c0: port-track plan"
 	@$(PYTHON) flow/eco/port_tracks.py --def $(C0)/5_2_drt.def --slice-lef $(B0_SLICE_VIEWS)/tfu_slice.lef \
 	  $(C0_TRACK_ARGS) --tcl $@.new --report $(C0)/reports/5_3_routed_tracks.tsv \
@@ -281,19 +332,21 @@ $(C0)/5_3_plan.tcl: $(C0)/5_2_drt.odb $(B0_SLICE_VIEWS)/tfu_slice.lef flow/eco/p
 	  { tail -n 20 $(C0)/logs/5_3_plan.log; exit 1; }
 	@mv $@.new $@
 
-$(C0)/5_3_tracks.odb $(C0)/5_3_tracks.def &: $(C0)/5_2_drt.odb $(C0)/5_3_plan.tcl flow/eco/8_0_tracks.tcl \
-    flow/eco/port_wires.tcl
+$(C0)/5_3_tracks.odb $(C0)/5_3_tracks.def &: $(C0)/5_2_drt.odb $(C0)/5_3_plan.tcl $(C0)/tracks.inputs
 	$(call run_stage,tfu_top_c0,5_3_tracks,$(ROUTE_ENV_tfu_top_c0) $(C0_TRACK_ENV),flow/eco/8_0_tracks.tcl)
 	@$(PYTHON) flow/eco/port_tracks.py --def $(C0)/5_3_tracks.def --slice-lef $(B0_SLICE_VIEWS)/tfu_slice.lef \
 	  $(C0_TRACK_ARGS) --report $(C0)/reports/5_3_tracks.tsv --summary $(C0)/reports/5_3_tracks.txt \
 	  > $(C0)/logs/5_3_report.log 2>&1 || { tail -n 20 $(C0)/logs/5_3_report.log; exit 1; }
 
 # The routed repair follows the port tracks and keeps them.
-$(C0)/5_4_repair.odb: $(C0)/5_3_tracks.odb $(C0)/5_3_plan.tcl flow/tfu_top_c0/5_4_repair.tcl
+$(C0)/5_4_repair.odb: $(C0)/5_3_tracks.odb $(C0)/5_3_plan.tcl \
+    $$(call stage_changed,tfu_top_c0,5_4_repair,flow/tfu_top_c0/5_4_repair.tcl)
 	$(call run_stage,tfu_top_c0,5_4_repair,$(ROUTE_ENV_tfu_top_c0),flow/tfu_top_c0/5_4_repair.tcl)
+	$(call stage_record,tfu_top_c0,5_4_repair,flow/tfu_top_c0/5_4_repair.tcl)
 
-$(C0)/6_final.odb $(C0)/6_final.def &: $(C0)/5_4_repair.odb flow/common/6_final.tcl
+$(C0)/6_final.odb $(C0)/6_final.def &: $(C0)/5_4_repair.odb $$(call stage_changed,tfu_top_c0,6_final)
 	$(call run_stage,tfu_top_c0,6_final,$(ROUTE_ENV_tfu_top_c0) FILL_CELLS="$(FILL_CELLS)" FINAL_FROM=5_4_repair)
+	$(call stage_record,tfu_top_c0,6_final)
 
 .PHONY: c0_synth c0_place c0_cts c0_grt c0_route c0_tracks c0_repair c0
 c0_synth: $(C0)/1_synth.v
