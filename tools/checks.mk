@@ -53,22 +53,28 @@ CELL_MODEL_FILES = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MO
 OWN_CELLS        = $(OWN_DIR)/cells/asap7_cells.v
 MACRO_MODELS    := $(sort $(wildcard macros/*.sv))
 
-$(OWN_CELLS): $(OWN_SCRIPTS)/cell_models.py $(OWN_SCRIPTS)/icg_model.v
+CELL_SCRIPTS     = $(OWN_SCRIPTS)/cell_models.py $(OWN_SCRIPTS)/icg_model.v
+
+$(OWN_CELLS): $$(call record_changed,$$@.inputs,$$(CELL_SCRIPTS),$$(CELL_MODEL_FILES))
 	$(PYTHON) $(OWN_SCRIPTS)/cell_models.py --models $(CELL_MODEL_FILES) \
 	  --clock-gate $(OWN_SCRIPTS)/icg_model.v --out $@
+	$(call record,$@.inputs,$(CELL_SCRIPTS),$(CELL_MODEL_FILES))
 
 # The netlist of a stage, LEVEL/STAGE, with the chains as stitched. The
 # database is not a prerequisite, because naming it would let make run the
-# layout flow up to it.
-$(OWN_DIR)/%.v: FORCE
+# layout flow up to it. The netlist is written again when it is missing or
+# older than the database, or when its script changes.
+own_netlist_stale = $(shell test -f $(2) && test $(1) -nt $(2) || echo FORCE)
+
+$(OWN_DIR)/%.v: $$(call own_netlist_stale,$$@,$$(OWN_SOURCE)/$$*.odb) \
+    $$(call record_changed,$$@.inputs,$$(OWN_SCRIPTS)/write_netlist.tcl)
 	@test -f $(OWN_SOURCE)/$*.odb || { echo "$(OWN_SOURCE)/$*.odb is missing"; exit 1; }
 	@mkdir -p $(dir $@)
-	@if [ ! -f $@ ] || [ $(OWN_SOURCE)/$*.odb -nt $@ ] || [ $(OWN_SCRIPTS)/write_netlist.tcl -nt $@ ]; then \
-	  echo "netlist $*"; \
-	  ODB_FILE=$(OWN_SOURCE)/$*.odb NETLIST_FILE=$@ \
+	@echo "netlist $*"
+	@ODB_FILE=$(OWN_SOURCE)/$*.odb NETLIST_FILE=$@ \
 	  $(PNR_EXE) -exit -no_splash -threads 1 $(OWN_SCRIPTS)/write_netlist.tcl > $@.log 2>&1 \
-	    || { tail -n 20 $@.log; rm -f $@; exit 1; }; \
-	fi
+	    || { tail -n 20 $@.log; rm -f $@; exit 1; }
+	$(call record,$@.inputs,$(OWN_SCRIPTS)/write_netlist.tcl)
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -187,9 +193,13 @@ endef
 FLAT_FIGURES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).figures))
 
 # One session a mode and corner, LEVEL_STAGE/MODE_CORNER.figures
-$(FLAT_DIR)/%.figures: $(SLICE_NETLIST) $(TOP_NETLIST) $(OWN_SCRIPTS)/flat_timing.tcl \
-                       $(FLAT_SDC_func) $(FLAT_SDC_shift) constraints/tfu_top_crossings.sdc
+FLAT_INPUTS   = $(OWN_SCRIPTS)/flat_timing.tcl $(FLAT_SDC_func) $(FLAT_SDC_shift) constraints/tfu_top_crossings.sdc
+flat_settings = $(LIBS_$(1)) $(FLAT_MACRO_LIBS) $(OWN_CLOCK_TREE) $(call flat_spef,tfu_top,$(1)) $(call flat_spef,tfu_slice,$(1))
+
+$(FLAT_DIR)/%.figures: $(SLICE_NETLIST) $(TOP_NETLIST) \
+    $$(call record_changed,$$@.inputs,$$(FLAT_INPUTS),$$(call flat_settings,$$(word 2,$$(subst _, ,$$*))))
 	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(SLICE_NETLIST),$(TOP_NETLIST),$(FLAT_DIR)/$*)
+	$(call record,$@.inputs,$(FLAT_INPUTS),$(call flat_settings,$(word 2,$(subst _, ,$*))))
 
 check_flat: $(FLAT_FIGURES)
 	@for figures in $(FLAT_FIGURES); do \

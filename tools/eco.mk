@@ -60,11 +60,17 @@ ECO_SIGNOFF_DIR_tfu_top   = $(B0_DIR)/tfu_top/tracks_signoff
 PORT_TRACK_ARGS = --pin-strip 4.5 --spine-strip 10
 PORT_TRACK_ENV  = LONGER_UM=10
 
-$(B0_DIR)/tfu_top/tracks.inputs: FORCE
-	$(call stamp,flow/eco/port_tracks.py flow/eco/8_0_tracks.tcl flow/eco/port_wires.tcl,$(PORT_TRACK_ARGS) $(PORT_TRACK_ENV))
+TRACK_SCRIPTS   = flow/eco/port_tracks.py flow/eco/8_0_tracks.tcl flow/eco/port_wires.tcl
 
-$(B0_DIR)/tfu_top/8_0_plan.tcl: $(BUILD)/tfu_top/6_final.def $(SLICE_VIEWS)/tfu_slice.lef flow/eco/port_tracks.py \
-    $(B0_DIR)/tfu_top/tracks.inputs
+# eco_changed, eco_record: level, step, the step's own files and settings.
+# The record is written when the step ends.
+eco_changed = $(call record_changed,$(B0_DIR)/$(1)/$(2).inputs,$(3),$(4))
+eco_record  = $(call record,$(B0_DIR)/$(1)/$(2).inputs,$(3),$(4))
+
+$(B0_DIR)/tfu_top/tracks.inputs: $$(call stamp_changed,$$@,$$(TRACK_SCRIPTS),$$(PORT_TRACK_ARGS) $$(PORT_TRACK_ENV))
+	$(call stamp,$(TRACK_SCRIPTS),$(PORT_TRACK_ARGS) $(PORT_TRACK_ENV))
+
+$(B0_DIR)/tfu_top/8_0_plan.tcl: $(BUILD)/tfu_top/6_final.def $(SLICE_VIEWS)/tfu_slice.lef $(B0_DIR)/tfu_top/tracks.inputs
 	@mkdir -p $(B0_DIR)/tfu_top/reports $(B0_DIR)/tfu_top/logs
 	@echo "tfu_top: B0 port-track plan"
 	@$(PYTHON) flow/eco/port_tracks.py --def $< --slice-lef $(SLICE_VIEWS)/tfu_slice.lef $(PORT_TRACK_ARGS) \
@@ -74,65 +80,80 @@ $(B0_DIR)/tfu_top/8_0_plan.tcl: $(BUILD)/tfu_top/6_final.def $(SLICE_VIEWS)/tfu_
 	@mv $@.new $@
 
 $(B0_DIR)/tfu_top/8_0_tracks.odb $(B0_DIR)/tfu_top/8_0_tracks.def &: $(BUILD)/tfu_top/6_final.odb \
-    $(B0_DIR)/tfu_top/8_0_plan.tcl flow/eco/8_0_tracks.tcl
+    $(B0_DIR)/tfu_top/8_0_plan.tcl $(B0_DIR)/tfu_top/tracks.inputs \
+    $$(call eco_changed,tfu_top,8_0_tracks,constraints/b0/tfu_top.sdc,$$(ECO_ENV_tfu_top))
 	$(call run_eco,tfu_top,8_0_tracks,BASE_DB=$(BUILD)/tfu_top/6_final.odb $(PORT_TRACK_ENV))
 	@$(PYTHON) flow/eco/port_tracks.py --def $(B0_DIR)/tfu_top/8_0_tracks.def --slice-lef $(SLICE_VIEWS)/tfu_slice.lef \
 	  $(PORT_TRACK_ARGS) --report $(B0_DIR)/tfu_top/reports/8_0_tracks.tsv \
 	  --summary $(B0_DIR)/tfu_top/reports/8_0_tracks.txt > $(B0_DIR)/tfu_top/logs/8_0_report.log 2>&1 || \
 	  { tail -n 20 $(B0_DIR)/tfu_top/logs/8_0_report.log; exit 1; }
+	$(call eco_record,tfu_top,8_0_tracks,constraints/b0/tfu_top.sdc,$(ECO_ENV_tfu_top))
 
 $(B0_DIR)/tfu_top/8_0_tracks.odb: $(B0_SLICE_VIEWS)/tfu_slice.lef $(B0_SLICE_VIEWS)/tfu_slice_SS.lib \
                                   $(B0_SLICE_VIEWS)/tfu_slice_FF.lib
 
-$(B0_DIR)/tfu_top/8_0_tracks.gds: $(B0_DIR)/tfu_top/8_0_tracks.def flow/common/6_gds.py $(B0_DIR)/tfu_slice/8_3_final.gds
+$(B0_DIR)/tfu_top/8_0_tracks.gds: $(B0_DIR)/tfu_top/8_0_tracks.def $(B0_DIR)/tfu_slice/8_3_final.gds \
+    $$(call eco_changed,tfu_top,8_0_gds,flow/common/6_gds.py)
 	@echo "tfu_top: B0 8_0 gds"
 	@$(STAGE_ENV_tfu_top) $(ECO_ENV_tfu_top) GDS_FILES="$(CELL_GDS) $(B0_GDS_FILES_tfu_top)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
 	  $(PYTHON) flow/common/6_gds.py $< $@ > $(B0_DIR)/tfu_top/logs/8_0_gds.log 2>&1 || \
 	  { tail -n 20 $(B0_DIR)/tfu_top/logs/8_0_gds.log; exit 1; }
+	$(call eco_record,tfu_top,8_0_gds,flow/common/6_gds.py)
 
 $(B0_DIR)/tfu_top/tracks_signoff/parasitics/SS.spef: $(B0_DIR)/tfu_top/8_0_tracks.def $(B0_DIR)/tfu_top/8_0_tracks.gds \
-    signoff/tfu_top_b0.toml signoff/tfu_top.common.toml $(foreach c,$(VIEW_CORNERS),$(B0_SLICE_VIEWS)/tfu_slice_$(c).lib)
+    $(foreach c,$(VIEW_CORNERS),$(B0_SLICE_VIEWS)/tfu_slice_$(c).lib) \
+    $$(call eco_changed,tfu_top,tracks_parasitics,signoff/tfu_top_b0.toml signoff/tfu_top.common.toml)
 	@echo "tfu_top: 8_0 parasitics by sign-off"
 	@signoff run signoff/tfu_top_b0.toml -D b0_stage=8_0_tracks --only parasitics --out $(B0_DIR)/tfu_top/tracks_signoff \
 	  > $(B0_DIR)/tfu_top/logs/tracks_parasitics.log 2>&1 || { tail -n 20 $(B0_DIR)/tfu_top/logs/tracks_parasitics.log; exit 1; }
 	@test -s $@ && test -s $(B0_DIR)/tfu_top/tracks_signoff/parasitics/FF.spef
+	$(call eco_record,tfu_top,tracks_parasitics,signoff/tfu_top_b0.toml signoff/tfu_top.common.toml)
 
 $(B0_DIR)/%/base_signoff/parasitics/SS.spef: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds \
-                                             signoff/%.toml signoff/%.common.toml
+    $$(call eco_changed,$$*,base_parasitics,signoff/$$*.toml signoff/$$*.common.toml)
 	@mkdir -p $(B0_DIR)/$*/logs
 	@echo "$*: base parasitics by sign-off"
 	@signoff run signoff/$*.toml --only parasitics --out $(B0_DIR)/$*/base_signoff \
 	  > $(B0_DIR)/$*/logs/base_parasitics.log 2>&1 || { tail -n 20 $(B0_DIR)/$*/logs/base_parasitics.log; exit 1; }
 	@test -s $(B0_DIR)/$*/base_signoff/parasitics/SS.spef && test -s $(B0_DIR)/$*/base_signoff/parasitics/FF.spef
+	$(call eco_record,$*,base_parasitics,signoff/$*.toml signoff/$*.common.toml)
 
 # The ECO's settings count as an input: a change reruns the edits.
-$(B0_DIR)/%/eco.inputs: FORCE
-	$(call stamp,flow/eco/legalize.py constraints/b0/$*.sdc,$(ECO_ENV_$*) $(ECO_MARGINS_$*))
+eco_inputs   = flow/eco/legalize.py constraints/b0/$(1).sdc
+eco_settings = $(ECO_ENV_$(1)) $(ECO_MARGINS_$(1))
 
-$(B0_DIR)/%/8_1_edit.odb: $(B0_DIR)/%/eco.inputs flow/eco/8_1_edit.tcl flow/eco/legalize.py constraints/b0/%.sdc
+$(B0_DIR)/%/eco.inputs: $$(call stamp_changed,$$@,$$(call eco_inputs,$$*),$$(call eco_settings,$$*))
+	$(call stamp,$(call eco_inputs,$*),$(call eco_settings,$*))
+
+$(B0_DIR)/%/8_1_edit.odb: $(B0_DIR)/%/eco.inputs $$(call eco_changed,$$*,8_1_edit,flow/eco/8_1_edit.tcl)
 	$(call run_eco,$*,8_1_edit,$(ROUTE_PLAN_$*))
+	$(call eco_record,$*,8_1_edit,flow/eco/8_1_edit.tcl)
 
 $(B0_DIR)/tfu_slice/8_1_edit.odb: $(ECO_BASE_DB_tfu_slice) $(call base_spef,tfu_slice,SS)
 $(B0_DIR)/tfu_top/8_1_edit.odb: $(ECO_BASE_DB_tfu_top) $(call base_spef,tfu_top,SS) $(B0_DIR)/tfu_top/8_0_plan.tcl
 
-$(B0_DIR)/%/8_2_route.odb: $(B0_DIR)/%/8_1_edit.odb flow/eco/8_2_route.tcl
+$(B0_DIR)/%/8_2_route.odb: $(B0_DIR)/%/8_1_edit.odb $$(call eco_changed,$$*,8_2_route,flow/eco/8_2_route.tcl)
 	$(call run_eco,$*,8_2_route,$(ROUTE_PLAN_$*))
+	$(call eco_record,$*,8_2_route,flow/eco/8_2_route.tcl)
 
 # The top's incremental route keeps the port tracks.
 ROUTE_PLAN_tfu_top = PORT_TRACK_PLAN=$(B0_DIR)/tfu_top/8_0_plan.tcl $(PORT_TRACK_ENV)
-$(B0_DIR)/tfu_top/8_2_route.odb: $(B0_DIR)/tfu_top/8_0_plan.tcl flow/eco/port_wires.tcl
+$(B0_DIR)/tfu_top/8_2_route.odb: $(B0_DIR)/tfu_top/8_0_plan.tcl $(B0_DIR)/tfu_top/tracks.inputs
 
-$(B0_DIR)/%/8_3_final.odb $(B0_DIR)/%/8_3_final.def: $(B0_DIR)/%/8_2_route.odb flow/eco/8_3_final.tcl
+$(B0_DIR)/%/8_3_final.odb $(B0_DIR)/%/8_3_final.def: $(B0_DIR)/%/8_2_route.odb \
+    $$(call eco_changed,$$*,8_3_final,flow/eco/8_3_final.tcl)
 	$(call run_eco,$*,8_3_final)
+	$(call eco_record,$*,8_3_final,flow/eco/8_3_final.tcl)
 
 $(B0_DIR)/tfu_top/8_1_edit.odb: $(B0_SLICE_VIEWS)/tfu_slice.lef $(B0_SLICE_VIEWS)/tfu_slice_SS.lib \
                                 $(B0_SLICE_VIEWS)/tfu_slice_FF.lib
 
-$(B0_DIR)/%/8_3_final.gds: $(B0_DIR)/%/8_3_final.def flow/common/6_gds.py
+$(B0_DIR)/%/8_3_final.gds: $(B0_DIR)/%/8_3_final.def $$(call eco_changed,$$*,8_3_gds,flow/common/6_gds.py)
 	@echo "$*: B0 gds"
 	@$(STAGE_ENV_$*) $(ECO_ENV_$*) GDS_FILES="$(CELL_GDS) $(B0_GDS_FILES_$*)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
 	  $(PYTHON) flow/common/6_gds.py $< $@ > $(B0_DIR)/$*/logs/8_3_gds.log 2>&1 || \
 	  { tail -n 20 $(B0_DIR)/$*/logs/8_3_gds.log; exit 1; }
+	$(call eco_record,$*,8_3_gds,flow/common/6_gds.py)
 
 B0_GDS_FILES_tfu_top = $(B0_DIR)/tfu_slice/8_3_final.gds
 
@@ -141,8 +162,10 @@ $(B0_DIR)/tfu_top/8_3_final.gds: $(B0_DIR)/tfu_slice/8_3_final.gds
 # B0 slice views, one session a corner; the abstract comes with SS
 $(B0_SLICE_VIEWS)/tfu_slice.lef: $(B0_SLICE_VIEWS)/tfu_slice_SS.lib
 
-$(B0_SLICE_VIEWS)/tfu_slice_%.lib: $(B0_DIR)/tfu_slice/8_3_final.odb flow/eco/8_4_views.tcl
+$(B0_SLICE_VIEWS)/tfu_slice_%.lib: $(B0_DIR)/tfu_slice/8_3_final.odb \
+    $$(call eco_changed,tfu_slice,8_4_views_$$*,flow/eco/8_4_views.tcl)
 	$(call run_eco,tfu_slice,8_4_views,VIEW_CORNER=$* LIB_FILES="$(LIBS_$*)" FAST_LIB_FILES=,_$*)
+	$(call eco_record,tfu_slice,8_4_views_$*,flow/eco/8_4_views.tcl)
 
 .PHONY: b0_slice b0_top b0
 b0_slice: $(B0_DIR)/tfu_slice/8_3_final.gds $(foreach c,$(VIEW_CORNERS),$(B0_SLICE_VIEWS)/tfu_slice_$(c).lib)

@@ -23,7 +23,7 @@ EQ_LEFS_c0_tfu_top   = $(EQ_LEFS_b0_tfu_top)
 # synthesis folder when not the level's own
 define eq_run
 	test -f $(3)
-	md5sum --quiet -c $(or $(6),$(BUILD)/$(2))/synth.inputs
+	sed 's|  build/|  $(BUILD)/|' $(or $(6),$(BUILD)/$(2))/synth.inputs | md5sum --quiet -c -
 	rm -rf $(EQ_ROOT)/$(1)
 	mkdir -p $(EQ_ROOT)/$(1)/in
 

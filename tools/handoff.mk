@@ -92,15 +92,18 @@ ho_view_slice = $(call ho_views_dir,$(1))/tfu_slice.lef \
   $(foreach c,$(VIEW_CORNERS),$(call ho_views_dir,$(1))/tfu_slice_$(c).lib)
 ho_view_sdcs  = $(foreach c,$(VIEW_CORNERS),$(call ho_effective,$(1),tfu_top,func,$(c)))
 
-$(HANDOFF_DIR)/logs/%_views.inputs: FORCE
+ho_view_inputs = $(call ho_final,$(1),tfu_top).odb $(call ho_view_slice,$(1)) $(call ho_view_sdcs,$(1))
+HO_VIEW_SCRIPTS = flow/handoff/views.tcl flow/handoff/sdc_resolve.py flow/handoff/sdc_inline.py
+
+$(HANDOFF_DIR)/logs/%_views.inputs: $$(call stamp_changed,$$@,$$(call ho_view_inputs,$$*))
 	@$(call ho_need,$(call ho_final,$*,tfu_top).odb,$(call ho_target,$*,tfu_top))
 	@$(call ho_need,$(call ho_view_slice,$*),$(call ho_target,$*,tfu_slice))
 	@$(call ho_need,$(call ho_view_sdcs,$*),signoff)
-	$(call stamp,$(call ho_final,$*,tfu_top).odb $(call ho_view_slice,$*) $(call ho_view_sdcs,$*))
+	$(call stamp,$(call ho_view_inputs,$*))
 
 define handoff_top_views
 $(HANDOFF_DIR)/$(1)/tfu_top/tfu_top_$(2).lib: $(HANDOFF_DIR)/logs/$(1)_views.inputs \
-    flow/handoff/views.tcl flow/handoff/sdc_resolve.py flow/handoff/sdc_inline.py
+    $$$$(call record_changed,$(HANDOFF_DIR)/logs/$(1)_views_$(2).inputs,$(HO_VIEW_SCRIPTS),$(HANDOFF_RUN))
 	@mkdir -p $(HANDOFF_DIR)/$(1)/tfu_top $(HANDOFF_DIR)/logs
 	@echo "hand-off $(1) tfu_top views $(2)"
 	@$(PYTHON) flow/handoff/sdc_resolve.py --sdc $(call ho_mode_sdc,$(1),tfu_top,func) \
@@ -114,6 +117,7 @@ $(HANDOFF_DIR)/$(1)/tfu_top/tfu_top_$(2).lib: $(HANDOFF_DIR)/logs/$(1)_views.inp
 	  $(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/handoff/views.tcl \
 	    > $(HANDOFF_DIR)/logs/$(1)_tfu_top_$(2).log 2>&1 || \
 	    { tail -n 20 $(HANDOFF_DIR)/logs/$(1)_tfu_top_$(2).log; exit 1; }
+	$$(call record,$(HANDOFF_DIR)/logs/$(1)_views_$(2).inputs,$(HO_VIEW_SCRIPTS),$(HANDOFF_RUN))
 endef
 $(foreach rev,$(HANDOFF_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_top_views,$(rev),$(corner)))))
 
@@ -149,11 +153,18 @@ ho_sources = $(foreach e,$(call ho_entries,$(1),$(2)),$(filter-out here,$(word 3
 # must have the bytes that it judged, and the GDS and DEF must be among them.
 ho_reports = $(call ho_report,$(1),tfu_slice) $(call ho_report,$(1),tfu_top)
 
+# A folder is written again when its manifest is missing, when a source or
+# sign-off report is newer than it, or when its scripts or run name change.
+# The sources are not prerequisites, so that make never rebuilds one.
+ho_newer = $(shell test -f $(1) || echo FORCE; for file in $(2); do test $$file -nt $(1) && echo FORCE && break; done)
+HO_FOLDER_SCRIPTS = flow/handoff/sdc_inline.py flow/handoff/sdc_resolve.py flow/handoff/manifest.py
+
 # One folder: check the sources, copy them, write the constraints by mode,
 # and the manifest. Only the copies and their sources go through the shell.
 define handoff_folder
 $(HANDOFF_DIR)/$(1)/$(2)/manifest.tsv: $(if $(filter tfu_top,$(2)),$(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/tfu_top/tfu_top_$(c).lib)) \
-    flow/handoff/sdc_inline.py flow/handoff/sdc_resolve.py flow/handoff/manifest.py FORCE
+    $$$$(call ho_newer,$$$$@,$(call ho_sources,$(1),$(2)) $(call ho_reports,$(1))) \
+    $$$$(call record_changed,$(HANDOFF_DIR)/logs/$(1)_$(2)_folder.inputs,$(HO_FOLDER_SCRIPTS),$(HANDOFF_RUN))
 	@rm -f $$@
 	@$(call ho_need,$(filter-out $(BUILD)/signoff/%,$(call ho_sources,$(1),$(2))),$(call ho_target,$(1),$(2)))
 	@$(call ho_need,$(filter $(BUILD)/signoff/%,$(call ho_sources,$(1),$(2))) $(call ho_reports,$(1)),signoff)
@@ -167,6 +178,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/manifest.tsv: $(if $(filter tfu_top,$(2)),$(foreach c,$
 	@$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF_DIR)/$(1)/$(2) --revision $(1) --level $(2) --run "$(HANDOFF_RUN)" \
 	  $(foreach r,$(call ho_reports,$(1)),--signoff $(r)) --signed $(2).gds --signed $(2).def \
 	  $(foreach e,$(call ho_entries,$(1),$(2)),--entry "$(subst $(BUILD)/,build/,$(e))")
+	$$(call record,$(HANDOFF_DIR)/logs/$(1)_$(2)_folder.inputs,$(HO_FOLDER_SCRIPTS),$(HANDOFF_RUN))
 endef
 $(foreach rev,$(HANDOFF_REVISIONS),$(foreach level,tfu_slice tfu_top,$(eval $(call handoff_folder,$(rev),$(level)))))
 

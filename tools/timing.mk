@@ -53,8 +53,21 @@ endef
 # TIMING_DIR/REVISION_LIMITS/PART_MODE_CORNER.figures, one session each
 timing_figures = $(foreach part,$(TIMING_PARTS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(1)_$(2)/$(part)_$(mode)_$(corner).figures)))
 
-$(TIMING_DIR)/%.figures: flow/eco/timing_report.tcl constraints/b0/tfu_slice.sdc constraints/b0/tfu_top.sdc FORCE
+# A figures file is written again when it is older than a database, netlist
+# or parasitics file of its revision, or when its script, constraints or
+# settings change. The databases are not prerequisites, so that make never
+# rebuilds one here.
+timing_word    = $(word $(2),$(subst _, ,$(subst /, ,$(1))))
+timing_sources = $(foreach level,slice top,$(call revision_file,$(1),$(level),odb) \
+  $(call revision_file,$(1),$(level),v) $(call timing_spef,$(1),$(level),$(2)))
+timing_stale   = $(shell for file in $(wildcard $(2)); do test $(1) -nt $$file || { echo FORCE; break; }; done)
+TIMING_INPUTS  = flow/eco/timing_report.tcl $(foreach limits,base b0,$(foreach level,slice top,$(foreach mode,$(TIMING_MODES),\
+  $(call timing_sdc,$(limits),$(level),$(mode)))))
+
+$(TIMING_DIR)/%.figures: $$(call timing_stale,$$@,$$(call timing_sources,$$(call timing_word,$$*,1),$$(call timing_word,$$*,5))) \
+    $$(call record_changed,$$@.inputs,$$(TIMING_INPUTS),$$(TIMING_HOLD_LIMIT_PS) $$(TIMING_PARASITICS))
 	$(call timing_run,$(word 1,$(subst _, ,$(subst /, ,$*))),$(word 2,$(subst _, ,$(subst /, ,$*))),$(word 3,$(subst _, ,$(subst /, ,$*))),$(word 4,$(subst _, ,$(subst /, ,$*))),$(word 5,$(subst _, ,$(subst /, ,$*))),$(TIMING_DIR)/$*)
+	$(call record,$@.inputs,$(TIMING_INPUTS),$(TIMING_HOLD_LIMIT_PS) $(TIMING_PARASITICS))
 
 # Figures and failing ends by class, for the revisions and limits named
 .PHONY: timing_a0_base timing_a0_b0 timing_b0_b0
