@@ -13,6 +13,9 @@ from sdc_inline import lines_of  # noqa: E402
 
 HELPER = re.compile(r"^source\s+\S*/sdc\.tcl\s*$")
 SETTER = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+SHIFT_CASE = re.compile(r"^set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$")
+FLOP_ENABLES = ('set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] '
+                '-filter "lib_pin_name == SE"]')
 REFERENCE = re.compile(r"-clock \[get_clocks \{(\w+)\}\].*?-reference_pin \[get_pins \{([^}]+)\}\]")
 
 
@@ -46,9 +49,11 @@ and the constraints as sign-off read them in one run, mode and corner
 (timing/MODE/CORNER/effective.sdc of that run). In the copy
 
 - the line that sources the helper is left out,
-- each line 'set VAR [at_mean_arrival CLOCK]' is left out, and
+- each line 'set VAR [at_mean_arrival CLOCK]' is left out,
 - each '{*}$VAR' becomes '-clock CLOCK -reference_pin [get_pins {PIN}]',
-  with the pin that sign-off's constraints give every port budget of CLOCK.
+  with the pin that sign-off's constraints give every port budget of CLOCK,
+- and shift mode's case analysis on scan_en is set on the scan flops'
+  enable pins instead of the port.
 
 Nothing of the helper is copied. The script fails when a clock has no
 reference pin or more than one in sign-off's constraints, when a variable is
@@ -70,6 +75,12 @@ used that no such line sets, or when any call of the helper is left.
     for line in lines_of(args.sdc):
         if HELPER.match(line):
             body.append("# (the sign-off command's SDC helper is not read here)")
+            continue
+        if SHIFT_CASE.match(line):
+            body.append("# With the kit's Liberty the timer passes no rising edge through a clock gate")
+            body.append("# whose SE is held at 1, which leaves every gated register untimed in shift")
+            body.append("# mode. Hold scan_en on the flops' enables only, and leave the gates' SE free.")
+            body.append(FLOP_ENABLES)
             continue
         setter = SETTER.match(line)
         if setter:
