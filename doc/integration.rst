@@ -227,7 +227,12 @@ revision's sign-off run used at that corner (its
 there is one file a corner. The script fails when sign-off's constraints
 give a clock no pin or more than one (seen to fail on both, run 026).
 ``make handoff`` therefore needs the sign-off runs of the revision's
-configurations in their default folders first. The views were written from constraints without
+configurations in their default folders first. In the shift files the
+case analysis on ``scan_en`` is set on the scan flops' ``SE`` pins instead
+of the port. With the kit's Liberty, OpenSTA passes no rising edge through
+an ICG cell whose ``SE`` is held at 1, so a case analysis on the port
+would leave every register behind a clock gate untimed in shift mode.
+The views were written from constraints without
 ``set_driving_cell``, because a timing model counts the driving cell into
 every arc. The chip's own drivers therefore come on top of the Liberty
 arcs.
@@ -309,10 +314,14 @@ confirms.
   power and timing at SS and FF are estimates.
 - No LVS deck exists for ASAP7: sign-off traced metal and vias to the cells'
   pins and extracted no device. No antenna rules exist for the kit.
-- The hand-off views were not read back by a chip-level flow. At release
-  1.2 each top's folder was loaded alone in fresh timing sessions, by
-  revision, mode and corner (run 029, Section 7). Its SPEF is the flow's
-  own extraction, not sign-off's, and the hold slack read there was up to
-  9.0 ps more optimistic than sign-off's (5.5 ps at FF): the sign-off figures
-  of the release record, not those of a session on the folder, are the
-  level's figures.
+- The hand-off views were not read back by a chip-level flow. Each top's
+  folder was loaded alone in fresh timing sessions, by revision, mode and
+  corner, and its constraints equal those that sign-off timed in every
+  mode, but for the shift files' case analysis above (run 031). The shift
+  files of the release 1.2 folders still hold it on the port. Its SPEF is the flow's own extraction, not sign-off's,
+  and holds about 8% more wire capacitance. The hold slack read there is
+  the same in both modes and up to 2.7 ps more optimistic than sign-off's
+  (A0 at FF), and setup lies between 5.3 ps below and 4.4 ps above it. With
+  sign-off's SPEF the session gives sign-off's figures. The sign-off
+  figures of the release record, not those of a session on the folder,
+  are the level's figures.
