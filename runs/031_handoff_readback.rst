@@ -112,10 +112,10 @@ The remaining gap is the extraction. The folder's SPEF is the flow's own,
 written in each view session, while sign-off extracts the layout itself.
 On the A0 top the flow's file holds 141.7 pF of wire capacitance in
 558,107 resistor segments, and sign-off's 131.5 pF in 408,043. With
-sign-off's SPEF read in place of the folder's, and nothing else changed,
-the read-back gave sign-off's figures to 0.01 ps (A0, functional mode at
-FF: setup +204.51, hold +4.18; shift mode at SS: setup +703.12, hold
-+14.38). Setting the cut layers' resistances in the view session, as
+sign-off's SPEF of the revision and corner read in place of the folder's,
+and nothing else changed, all 18 sessions gave sign-off's setup and hold
+figures to within 0.01 ps (A0, functional mode at FF: setup +204.51, hold
++4.18; shift mode at SS: setup +703.12, hold +14.38). Setting the cut layers' resistances in the view session, as
 sign-off's extraction does, changed the flow's SPEF by under 0.01%. The
 rows that stay more than 1 ps from sign-off are setup in functional mode
 at SS and FF in all three revisions and at TT in C0, setup in shift mode
@@ -139,7 +139,9 @@ Each of the 18 read-back sessions (``sta -no_init -no_splash -threads 4
 -exit SESSION.tcl``, two at a time) read the same files in the same order
 as in run 029, Section 7, and then ran ``write_sdc``. Every session linked
 and read its SPEF and constraints with no error and the kit Liberty's 37
-warnings.
+warnings. A second set of 18 sessions read sign-off's
+``parasitics/CORNER.spef`` of the revision in place of the folder's SPEF
+(Section 5).
 
 7 Not checked
 =============
