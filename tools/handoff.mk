@@ -20,7 +20,7 @@ HANDOFF_RUN ?= unrecorded
 # holds the slice of an earlier revision names that revision in its own
 # HO_SLICE_REV_ setting, and its slice folder then takes that revision's
 # files and sign-off run.
-HANDOFF_REVISIONS = a0 b0 c0
+HANDOFF_REVISIONS = a0 b0 c0 d0
 
 HO_DB_DIR_a0  = $(BUILD)
 HO_DB_DIR_b0  = $(B0_DIR)
@@ -39,6 +39,14 @@ HO_SDC_DIR_c0 = constraints/b0
 HO_STEP_c0    = C0+layout+flow
 HO_SLICE_REV_c0 = b0
 
+# D0 is the C0 top's database on the D0 slice, each in a folder of its own.
+HO_DB_DIR_d0  = $(BUILD)
+HO_LEVEL_DIR_d0_tfu_top   = tfu_top_d0
+HO_LEVEL_DIR_d0_tfu_slice = tfu_slice_d0
+HO_FINAL_d0   = 6_final
+HO_SDC_DIR_d0 = constraints/b0
+HO_STEP_d0    = D0+layout+flow
+
 # Sign-off configuration of a level, and the make target that builds it.
 HO_SIGNOFF_a0 = $(1)
 HO_SIGNOFF_b0 = $(1)-b0
@@ -46,6 +54,8 @@ HO_TARGET_a0  = $(if $(filter tfu_slice,$(1)),slice,top)
 HO_TARGET_b0  = $(if $(filter tfu_slice,$(1)),b0_slice,b0_top)
 HO_SIGNOFF_c0 = $(1)-c0
 HO_TARGET_c0  = c0
+HO_SIGNOFF_d0 = $(1)-d0
+HO_TARGET_d0  = d0
 
 # The slices' views are those that the top of the same revision was built
 # and signed off with.
@@ -53,6 +63,8 @@ HO_SLICE_VIEWS_a0 = $(SLICE_VIEWS)
 HO_SLICE_VIEWS_b0 = $(B0_SLICE_VIEWS)
 HO_SLICE_SPEF_a0  = $(BUILD)/tfu_slice/7_views
 HO_SLICE_SPEF_b0  = $(B0_DIR)/tfu_slice/8_4_views
+HO_SLICE_VIEWS_d0 = $(D0_VIEWS)
+HO_SLICE_SPEF_d0  = $(D0)/7_views
 
 # ----------------------------------------------------------------------------
 # Sources

@@ -87,4 +87,24 @@ timing_b0_b0: $(call timing_figures,b0,b0)
 	$(PYTHON) flow/eco/classify.py --title "B0 under the B0 limits, $(TIMING_PARASITICS) parasitics" \
 	  $(TIMING_DIR)/b0_b0 > $(TIMING_DIR)/b0_b0.rst
 	@cat $(TIMING_DIR)/b0_b0.rst
+# ----------------------------------------------------------------------------
+# Power estimate of one slice database
+# ----------------------------------------------------------------------------
+
+# The flow's power on the workload (plan, Section 14.2): POWER_DB with
+# POWER_SPEF, or with parasitics estimated from placement or global routing.
+# The activity is a slice sign-off run's.
+POWER_DB         ?= $(BUILD)/tfu_slice/5_1_grt.odb
+POWER_SPEF       ?=
+POWER_PARASITICS ?= global_routing
+POWER_ACTIVITY   ?= $(BUILD)/signoff/tfu_slice-b0/activity/activity.tcl
+
+.PHONY: power_estimate
+power_estimate:
+	@DB_FILE=$(POWER_DB) SPEF_FILE=$(POWER_SPEF) PARASITICS=$(POWER_PARASITICS) \
+	  ACTIVITY_FILE=$(POWER_ACTIVITY) SDC_FILE=constraints/b0/tfu_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES="$(LIBS_TT) $(MACRO_LIBS_tfu_slice)" \
+	  $(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/records/power_estimate.tcl > $(BUILD)/power_estimate.log 2>&1; \
+	  status=$$?; grep -v '^\[WARNING STA-1212\]\|^read ' $(BUILD)/power_estimate.log; exit $$status
+
 endif
