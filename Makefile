@@ -245,6 +245,7 @@ $(BUILD)/tfu_top/synth.inputs $(BUILD)/tfu_top/flow.inputs: $(VIEW_FILES_tfu_top
 IMAGE_RESOLUTION_tfu_slice := 0.3
 IMAGE_RESOLUTION_tfu_top   := 0.5
 IMAGE_RESOLUTION_tfu_top_c0 := 0.5
+IMAGE_RESOLUTION_tfu_slice_d0 := 0.3
 
 doc/images/%.png: $(BUILD)/%/6_final.def \
     $$(call record_changed,$$(BUILD)/$$*/image.inputs,flow/common/image.tcl,$$(IMAGE_RESOLUTION_$$*))
@@ -253,7 +254,7 @@ doc/images/%.png: $(BUILD)/%/6_final.def \
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
 	$(call record,$(BUILD)/$*/image.inputs,flow/common/image.tcl,$(IMAGE_RESOLUTION_$*))
 
-images: doc/images/tfu_slice.png doc/images/tfu_top.png doc/images/tfu_top_c0.png
+images: doc/images/tfu_slice.png doc/images/tfu_top.png doc/images/tfu_top_c0.png doc/images/tfu_slice_d0.png
 
 clean_slice:
 	rm -rf $(BUILD)/tfu_slice
@@ -359,6 +360,101 @@ c0_repair: $(C0)/5_4_repair.odb
 c0:       $(C0)/6_final.odb $(C0)/6_final.gds
 
 # ----------------------------------------------------------------------------
+# D0 slice for power, placed in the C0 top
+# ----------------------------------------------------------------------------
+
+# D0 is a new layout of the slice from the frozen RTL with B0's abstract.
+# It is placed, given its tree and routed globally under the base
+# constraints, as B0's base was, since at 110 ps the placement repair
+# doubled the slew buffers (run 030). The detailed route and its repair work
+# to the B0 constraints, and flops with slack then move to the slower
+# threshold voltage.
+D0       := $(BUILD)/tfu_slice_d0
+D0_VIEWS := $(D0)/views
+D0_TOP   := $(BUILD)/tfu_top_d0
+
+TOP_MODULE_tfu_slice_d0   := tfu_slice
+RTL_FILES_tfu_slice_d0    := $(RTL_FILES_tfu_slice)
+RESET_INPUTS_tfu_slice_d0 := $(RESET_INPUTS_tfu_slice)
+MACRO_LIBS_tfu_slice_d0   := $(MACRO_LIBS_tfu_slice)
+SDC_tfu_slice_d0          := constraints/b0/tfu_slice.sdc
+SYNTH_SDC_tfu_slice_d0    := $(SDC_tfu_slice)
+SDC_FILES_tfu_slice_d0    := $(SDC_tfu_slice) $(SDC_tfu_slice_d0)
+HOOK_FILES_tfu_slice_d0   := $(wildcard flow/tfu_slice/*)
+HOOKS_tfu_slice_d0        := PRE_RESIZE_TCL=tools/hooks/long_nets.tcl \
+                             PRE_GLOBAL_ROUTE_TCL=tools/hooks/long_nets.tcl \
+                             POST_DETAIL_ROUTE_TCL=tools/hooks/d0/routed_repair.tcl
+
+STAGE_ENV_tfu_slice_d0 = DESIGN=tfu_slice RESULTS_DIR=$(D0) \
+  LEVEL_DIR=flow/tfu_slice THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tfu_slice)" \
+  LIB_FILES="$(LIBS_SS)" MACRO_LIB_FILES="$(MACRO_LIBS_tfu_slice)" \
+  SDC_FILE=$(SDC_tfu_slice) TAP_CELL=$(TAP_CELL) SCAN_FLOP=$(SCAN_FLOP) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" PYTHON=$(PYTHON) SIGNAL_LAYERS=M2-M5 \
+  SCAN_PLAN="core_clk:8" SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) PLACE_DENSITY=0.65
+
+# Flops and logic keep 10 ps of setup and 3 ps of hold, as the routed repair
+# does. A flop is swapped only with 15 ps more setup on both sides, about its
+# slower clock-to-output, and a logic cell with 20 ps more at its output.
+ROUTE_ENV_tfu_slice_d0 = $(ROUTE_ENV_tfu_slice) FLOP_SETUP_MARGIN_PS=10 FLOP_HOLD_MARGIN_PS=3 FLOP_SWAP_PS=15 \
+  LOGIC_SWAP_PS=20
+
+D0_ROUTE_SCRIPTS := flow/common/5_2_drt.tcl tools/hooks/d0/routed_repair.tcl
+
+$(D0)/5_2_drt.odb $(D0)/5_2_drt.def &: $(D0)/5_1_grt.odb $$(call stage_changed,tfu_slice_d0,5_2_drt,$(D0_ROUTE_SCRIPTS))
+	$(call run_stage,tfu_slice_d0,5_2_drt,$(ROUTE_ENV_tfu_slice_d0) SDC_FILE=$(SDC_tfu_slice_d0))
+	$(call stage_record,tfu_slice_d0,5_2_drt,$(D0_ROUTE_SCRIPTS))
+
+$(D0)/6_final.odb $(D0)/6_final.def &: $(D0)/5_2_drt.odb $$(call stage_changed,tfu_slice_d0,6_final)
+	$(call run_stage,tfu_slice_d0,6_final,$(ROUTE_ENV_tfu_slice_d0) SDC_FILE=$(SDC_tfu_slice_d0) FILL_CELLS="$(FILL_CELLS)")
+	$(call stage_record,tfu_slice_d0,6_final)
+
+$(D0_VIEWS)/tfu_slice.lef: $(D0_VIEWS)/tfu_slice_SS.lib
+
+$(D0_VIEWS)/tfu_slice_%.lib: $(D0)/6_final.odb $$(call stage_changed,tfu_slice_d0,7_views_$$*,flow/common/7_views_inline.tcl)
+	@mkdir -p $(D0)/logs
+	@echo "tfu_slice_d0: 7_views $*"
+	@$(STAGE_ENV_tfu_slice_d0) SDC_FILE=$(SDC_tfu_slice_d0) VIEW_CORNER=$* LIB_FILES="$(LIBS_$*)" \
+	$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/common/7_views_inline.tcl \
+	  > $(D0)/logs/7_views_$*.log 2>&1 || { tail -n 30 $(D0)/logs/7_views_$*.log; exit 1; }
+	$(call stage_record,tfu_slice_d0,7_views_$*,flow/common/7_views_inline.tcl)
+
+# The D0 top is the C0 top's routed database as it stands. It takes the D0
+# slice only while the slice's abstract equals B0's, line for line after the
+# writer's header.
+$(D0_TOP)/abstract.txt: $(D0_VIEWS)/tfu_slice.lef $(B0_SLICE_VIEWS)/tfu_slice.lef
+	@mkdir -p $(D0_TOP)/logs
+	@tail -n +2 $(B0_SLICE_VIEWS)/tfu_slice.lef > $@.b0
+	@tail -n +2 $(D0_VIEWS)/tfu_slice.lef > $@.d0
+	@if diff $@.b0 $@.d0 > $@.diff; then \
+	  echo "D0 slice abstract equals B0's: $$(md5sum < $@.d0 | cut -c1-12)" > $@; rm -f $@.diff $@.b0 $@.d0; \
+	else echo "tfu_top_d0: the D0 slice abstract differs from B0's ($@.diff)"; exit 1; fi
+
+$(D0_TOP)/6_final.def $(D0_TOP)/6_final.odb $(D0_TOP)/6_final.v &: $(C0)/6_final.def $(C0)/6_final.odb \
+    $(C0)/6_final.v $(D0_TOP)/abstract.txt
+	@for ext in def odb v; do cp $(C0)/6_final.$$ext $(D0_TOP)/6_final.$$ext || exit 1; done
+
+$(D0_TOP)/6_final.gds: $(D0_TOP)/6_final.def $(D0)/6_final.gds \
+    $$(call stage_changed,tfu_top_d0,6_gds,flow/common/6_gds.py)
+	@echo "tfu_top_d0: 6_gds"
+	@$(STAGE_ENV_tfu_top_c0) RESULTS_DIR=$(D0_TOP) GDS_FILES="$(CELL_GDS) $(D0)/6_final.gds" \
+	  GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  $(PYTHON) flow/common/6_gds.py $< $@ > $(D0_TOP)/logs/6_gds.log 2>&1 || \
+	  { tail -n 20 $(D0_TOP)/logs/6_gds.log; exit 1; }
+	$(call stage_record,tfu_top_d0,6_gds,flow/common/6_gds.py)
+
+.PHONY: d0_synth d0_place d0_cts d0_grt d0_route d0_slice d0_views d0_top d0
+d0_synth: $(D0)/1_synth.v
+d0_place: $(D0)/3_2_place.odb
+d0_cts:   $(D0)/4_1_cts.odb
+d0_grt:   $(D0)/5_1_grt.odb
+d0_route: $(D0)/5_2_drt.odb
+d0_slice: $(D0)/6_final.odb $(D0)/6_final.gds
+d0_views: $(D0_VIEWS)/tfu_slice.lef $(foreach c,$(VIEW_CORNERS),$(D0_VIEWS)/tfu_slice_$(c).lib)
+d0_top:   $(D0_TOP)/6_final.odb $(D0_TOP)/6_final.v $(D0_TOP)/6_final.gds
+d0:       d0_slice d0_views d0_top
+
+# ----------------------------------------------------------------------------
 # Protocol models (outside CI; needs the rumur package)
 # ----------------------------------------------------------------------------
 
@@ -376,7 +472,7 @@ SIGNOFF_JOBS ?= 4
 
 # The base revision first, then the B0 ECO on its frozen databases and the
 # B0 revision, then the C0 top on the B0 slice, each with its own checks.
-.PHONY: signoff own_checks_b0 own_checks_c0
+.PHONY: signoff own_checks_b0 own_checks_c0 own_checks_d0
 signoff: slice top
 	@status=0; \
 	signoff run signoff/tfu_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -389,6 +485,10 @@ signoff: slice top
 	$(MAKE) --no-print-directory c0 || status=1; \
 	signoff run signoff/tfu_top_c0.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own_checks_c0 || status=1; \
+	$(MAKE) --no-print-directory d0 || status=1; \
+	signoff run signoff/tfu_slice_d0.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tfu_top_d0.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own_checks_d0 || status=1; \
 	exit $$status
 
 own_checks_b0:
@@ -406,6 +506,17 @@ own_checks_c0:
 	done
 	$(MAKE) --no-print-directory own_checks OWN_SOURCE=$(C0_CHECKS)/source OWN_STAGE=c0_final OWN_FINAL=c0_final \
 	  OWN_DIR=$(C0_CHECKS) OWN_SDC_DIR=constraints/b0 OWN_SIGNOFF=tfu_top-c0
+
+# D0 as C0, with the D0 slice in the C0 top
+D0_CHECKS = $(BUILD)/own_checks_d0
+own_checks_d0:
+	@mkdir -p $(D0_CHECKS)/source/tfu_slice $(D0_CHECKS)/source/tfu_top
+	@for ext in odb def spef v; do \
+	  ln -sfn $(abspath $(D0)/6_final.$$ext) $(D0_CHECKS)/source/tfu_slice/d0_final.$$ext && \
+	  ln -sfn $(abspath $(C0)/6_final.$$ext) $(D0_CHECKS)/source/tfu_top/d0_final.$$ext || exit 1; \
+	done
+	$(MAKE) --no-print-directory own_checks OWN_SOURCE=$(D0_CHECKS)/source OWN_STAGE=d0_final OWN_FINAL=d0_final \
+	  OWN_DIR=$(D0_CHECKS) OWN_SDC_DIR=constraints/b0 OWN_SIGNOFF=tfu_top-d0
 
 # ----------------------------------------------------------------------------
 # Further DRC draws (outside CI)

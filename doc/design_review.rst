@@ -201,3 +201,45 @@ with the lower memory's read data), the slot count (704 to 705 at any M6
 offset), the pair at 63.87 and 65.73 um in both rows (133.92 um is 24
 periods), the drops between stacks, the pin counts against the slots, the
 fill tree's span and the IR split, and found them sound.
+
+4 Review of the D0 slice
+========================
+
+The D0 slice (Implementation Plan, Section 14) was reviewed once, before
+its first layout, by a reviewer who read the requirements, the plan
+(Sections 2, 7, 8, 10 and 13), runs 020, 028 and 029 and the sign-off
+configurations. The findings and their fixes are given in the following
+table.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                                 | Severity | Fix                                      | Covered by                   |
++======+==============================================+==========+==========================================+==============================+
+| D1   | C0 launches each slice branch 240 ps ahead   | High     | The slice's mean register arrival at SS  | Plan Section 14.4, sign-off's|
+|      | of its registers. A tree one level shorter   |          | and FF stays within a tolerance derived  | clock arrival figures of     |
+|      | moves the slice's registers about 20 ps,     |          | from C0's flat margins, and the flat     | ``tfu_slice-d0`` and the     |
+|      | which takes C0's 65.0 ps flat spread to      |          | timing and skew checks judge the D0 top. | flat own checks of D0        |
+|      | about 92 ps and eats the +1.6 ps of flat     |          |                                          | (run 030)                    |
+|      | hold at FF, and neither level's sign-off     |          |                                          |                              |
+|      | sees it.                                     |          |                                          |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| D2   | Power goals fixed before any breakdown had   | High     | The slice goal is 69.1 mW less the       | Plan Sections 14.1 and 14.3, |
+|      | no basis. The buffers that layout adds carry |          | estimated savings of the levers kept,    | the power_mw goals of both   |
+|      | about 1 mW, so a 7 mW cut had to come from   |          | set before the first D0 sign-off, and    | D0 configurations            |
+|      | the clock tree and flops with no figure.     |          | the top goal is C0's own 31.5 mW plus    |                              |
+|      |                                              |          | four slices.                             |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| D3   | The read-back compared one sign-off figure   | Medium   | Each mode and corner is compared with    | Run 031                      |
+|      | per corner with each mode, and the hold gap  |          | sign-off's own figure for that mode, and |                              |
+|      | followed the mode (6.6 to 9.0 ps in shift    |          | the hand-off constraints are checked     |                              |
+|      | mode at SS, with one SPEF for both).         |          | against those that sign-off timed.       |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| D4   | B0 is a script on A0's routed database, so   | Medium   | The estimate is calibrated on A0's tree  | Plan Section 14.2            |
+|      | it has no placement, tree or global-route    |          | and global-route databases against       |                              |
+|      | database of its own to calibrate on.         |          | 69.09 mW, and on B0's final database     |                              |
+|      |                                              |          | against 69.11 mW.                        |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| D5   | C0's stacks add about 0.045% of drop along   | Medium   | ``tfu_slice-d0`` bounds ir_drop_pct at   | The goal on ir_drop_pct of   |
+|      | a slice's M5 straps, so a slice at 0.98%     |          | 0.955%. Sign-off refuses a second value  | ``tfu_slice-d0``             |
+|      | passes its own sign-off and reads about      |          | for a locked limit under [limits], so    |                              |
+|      | 1.02% under C0.                              |          | the bar stands as a goal on the figure.  |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+

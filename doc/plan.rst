@@ -1237,3 +1237,164 @@ fan-out is counted in run 028 beside A0's 5,537 repeaters (433 um2).
 The cell area goal is set from the first C0 route: 5,354 um2 of cells at
 global route, plus 1.8% for the routed repair to 105 ps and the hold
 padding above, gives 5,450 um2, against B0's 5,572 um2.
+
+14 D0 slice for power
+=====================
+
+D0 is a new layout of the slice from the frozen RTL, made to recover power,
+and placed in the C0 top. It meets the B0 limits and keeps B0's abstract
+(outline, pins, supply pins and the obstructions of its LEF), so the C0
+top's routed database takes it as it stands. The D0 top
+(``tfu_top-d0``) is that database with the D0 slice's GDS merged and its
+views in place of B0's. The build compares the D0 abstract with B0's line
+for line and stops where they differ. No top change was needed, so the top
+has no ECO stage and no frozen table.
+
+14.1 Where the slice's power goes
+---------------------------------
+
+The B0 slice's 69.11 mW on the sustained workload (sign-off, run 029) is
+broken down in the following table from sign-off's per-instance power at
+the typical corner (``flow/records/power_breakdown.py``, run 030). The
+kinds follow the netlist: the clock tree is traced from the clock port
+through buffers and gates, and a hold buffer counts as before SI or D by
+the pin that its chain ends on.
+
+==================================  ======  =========  ======
+Kind                                Cells   Power, mW  Share
+==================================  ======  =========  ======
+Memories, clock pins                12      47.68      69.0%
+Memories, fixed share (limits)              10.40      15.0%
+Flops                               7,943   4.98       7.2%
+Clock tree                          587     2.70       3.9%
+Synthesized logic                   13,735  2.09       3.0%
+Slew and timing buffers             3,823   1.10       1.6%
+Hold buffers (2,124 before SI)      3,289   0.09       0.1%
+Clock gates                         53      0.06       0.1%
+==================================  ======  =========  ======
+
+The memories take 84% of the slice. Their Liberty gives 1.345 pJ for each
+edge of each clock pin, flat from 9 to 227 ps of transition, and their
+clocks run free (16 clock pins, 2.87 mW each). The slice's own logic and
+clock take 11.0 mW, not the 58.7 mW that the instance total suggests. The
+memories also hold 1.55 of the 1.60 mW of leakage. Of the logic's power,
+74% is in low-Vt cells (the flops and the clock tree), 15% in regular-Vt
+and 11% in super-low-Vt cells.
+
+14.2 Calibration of the flow's estimate
+---------------------------------------
+
+The flow's estimate (``flow/records/power_estimate.tcl``) annotates the
+workload's activity from sign-off on the drivers and ports that the
+stage's netlist still holds, so that cells added by layout take the
+activity of their net, and adds the memories' fixed 10.40 mW. It is
+compared with sign-off in the following table (run 030).
+
+===========================  ==============  =========
+Database                     Flow, mW        Sign-off
+===========================  ==============  =========
+A0 clock tree (placement)    69.2            69.09
+A0 global route              69.4            69.09
+A0 final (flow extraction)   69.1            69.09
+B0 final (flow extraction)   69.2            69.11
+===========================  ==============  =========
+
+The estimate is within 0.3 mW at every stage, so a lever worth 0.2 mW or
+more can be judged on the global route.
+
+14.3 Levers and goal
+--------------------
+
+Levers were chosen from the two largest parts of the breakdown.
+
+* Memories. No layout lever applies, because the clock pins' energy does
+  not depend on transition and every memory is clocked on every cycle. A
+  clock gate on each memory clock, enabled by its access, is an RTL change
+  (Section 14.6).
+* Flops. A regular-Vt scan flop (``SDFHx1_ASAP7_75t_R``) draws 0.50 pJ a
+  clock edge against 0.52 to 0.57 pJ for the low-Vt flop between 20 and
+  80 ps. Swapped on A0's global route, the flops' power fell from 4.98 to
+  4.65 mW in the flow's estimate, so the lever is worth 0.33 mW.
+* Logic. Cells with 20 ps of setup slack beyond the margin move one Vt
+  slower. The lever is small (super-low-Vt logic draws 1.16 mW), and it was
+  not counted in the goal.
+
+Levers that were judged and dropped are listed below with their figures
+(run 030).
+
+* Regular-Vt flops from the scan stage on. The tree stage's repair then
+  added 3,514 buffers on 32 paths, and the logic's power rose by 0.8 mW.
+* Power recovery (``repair_timing -recover_power``) before global routing.
+  It changed nothing with the worst slack at its margin, and the stage's
+  repair then added 1,379 buffers.
+* Placement to the B0 transition limit. The placement repair added 2,700
+  slew buffers more than A0's, where B0's routed ECO needed 132 cells.
+* Clock tree structure. A shorter or slower tree moves the slice's
+  registers against C0's 240 ps lead (Section 14.4), and the tree's 2.70 mW
+  is mostly the flops' clock pins and wire.
+* Scan order and the hold pad. All hold buffers draw 0.09 mW.
+
+The slice's goal is therefore 69.10 - 0.33 = 68.77 mW, and the D0 top's
+goal is C0's own 31.5 mW plus four slices at that goal, 306.58 mW. The
+goals were written into the configurations after the trials on the global
+route and before the first sign-off of a D0 layout. Die area stays at the
+locked outline (13,731 um2) and the C0 top's 74,460 um2, and the slice's
+cell area is recorded.
+
+The layout is A0's flow through global routing, under the base constraints,
+so that its placement, tree and global route are A0's byte for byte. The
+detailed route's repair then works to the B0 constraints (hold to 3 ps
+above the 10 ps uncertainty, transition to 110 ps), and the routed database
+is swapped by script (``tools/hooks/d0/routed_repair.tcl``):
+
+#. every flop with 25 ps of setup slack on both sides goes to regular Vt,
+   and goes back where setup falls under 10 ps or hold under 3 ps;
+#. logic off the clock network and outside dont-touch cells moves one Vt
+   slower with 30 ps of slack at its output, and goes back on the same
+   terms;
+#. any swapped cell whose output net breaks the 110 ps transition limit,
+   checked with the scan enable's case analysis lifted, goes back.
+
+Vt flavours share footprint and pins, so the swap needs no new wiring.
+
+14.4 Clock arrival in the C0 top
+--------------------------------
+
+C0 launches each slice's clock branch 240 ps ahead of its own registers,
+B0's mean register arrival at SS. C0's flat margins are 35 ps of skew
+(65.0 of 100 ps) and 1.6 ps of hold at FF (run 029). A shift of the slice's
+registers by d raises the flat spread by up to d, and a later slice takes d
+from the top-to-slice hold paths at FF. The tolerance on D0's mean register
+arrival, against B0's 239.8 ps at SS and 139.8 ps at FF, is therefore
++-15 ps at SS (half the skew room) and at most 1.5 ps later at FF. The
+flat timing and skew own checks judge the result on the final layout. D0's
+tree stage is A0's byte for byte, so the flat checks of A0 stand for it.
+
+14.5 The D0 top
+---------------
+
+The top's database, GDS merge and constraints are C0's. Its configuration
+names the D0 slice's views and GDS, and its power counts the D0 slice's
+own sign-off run. The hand-off (``make handoff``) writes a D0 folder for
+each level.
+
+14.6 Findings for a later revision
+----------------------------------
+
+The breakdown leaves the following savings to the RTL, estimated from the
+workload's enable activity at sign-off and 2.87 mW a free-running memory
+clock pin.
+
+==================================  =================  ================
+Change                              Enable high        Saving, slice
+==================================  =================  ================
+Gate each texel bank's clock        21-22% of cycles   17.9 mW
+Gate the queue arrays' read and     42% of cycles      6.7 mW
+write clocks
+Gate the tag arrays' read clocks    21% of cycles      4.5 mW
+Gate the tag arrays' write clocks   0.1-0.3%           5.7 mW
+==================================  =================  ================
+
+Together about 34.8 mW a slice, or 139 mW of the unit, against about
+0.3 mW from layout. These rest on the memories' typical-only Liberty and
+are estimates.
