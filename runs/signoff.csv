@@ -27,6 +27,20 @@ tfu_slice-b0,setup_slack_ns,0.035838
 tfu_slice-b0,synth_cells,22248
 tfu_slice-b0,timed_endpoints,33700
 tfu_slice-b0,wire_length_um,192254
+tfu_slice-d0,bench_cycles,4000
+tfu_slice-d0,bench_hits_per_kcycle,1000
+tfu_slice-d0,cell_area_um2,4897.28
+tfu_slice-d0,core_area_um2,13730.9
+tfu_slice-d0,die_area_um2,13730.9
+tfu_slice-d0,excepted_endpoints,0
+tfu_slice-d0,exceptions,2
+tfu_slice-d0,hold_slack_ns,0.002676
+tfu_slice-d0,period_ns,0.937
+tfu_slice-d0,power_mw,68.7385
+tfu_slice-d0,setup_slack_ns,0.016637
+tfu_slice-d0,synth_cells,22248
+tfu_slice-d0,timed_endpoints,33700
+tfu_slice-d0,wire_length_um,192519
 tfu_top,bench_cycles,4000
 tfu_top,bench_hits_per_kcycle,1000
 tfu_top,cell_area_um2,5568.64
