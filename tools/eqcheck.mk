@@ -48,7 +48,7 @@ define eq_run
 	grep -h "Verdict" $(EQ_ROOT)/$(1)/run.log | cut -c1-200
 endef
 
-.PHONY: eqcheck_slice eqcheck_b0_slice eqcheck_b0_top eqcheck_c0_top
+.PHONY: eqcheck_slice eqcheck_b0_slice eqcheck_b0_top eqcheck_c0_top eqcheck_d0_slice
 
 # A layout older than the RTL cannot be proved, so the synthesis stamp must
 # still match the sources before the long search starts.
@@ -66,3 +66,8 @@ eqcheck_b0_top:
 # C0 has a synthesis of its own, against the B0 slice's views.
 eqcheck_c0_top:
 	$(call eq_run,c0_tfu_top,tfu_top,$(EQ_DEF_c0_tfu_top),--blackbox tfu_slice,$(filter-out $(RTL_FILES_tfu_top),$(RTL_FILES_tfu_slice)),$(BUILD)/tfu_top_c0)
+
+# The D0 slice has a synthesis of its own, equal to A0's. The D0 top is the
+# C0 top's database, which eqcheck_c0_top proves.
+eqcheck_d0_slice:
+	$(call eq_run,d0_tfu_slice,tfu_slice,$(BUILD)/tfu_slice_d0/6_final.def,,,$(BUILD)/tfu_slice_d0)
