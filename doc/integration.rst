@@ -178,18 +178,21 @@ Total                    51                  50.1 mW
 8.1 Revisions and files
 -----------------------
 
-Three revisions are delivered. A0 is built from the base database. B0 is
+Four revisions are delivered. A0 is built from the base database. B0 is
 the same design after an ECO on the frozen A0 database that meets 10 ps of
 hold uncertainty at SS and FF and a data transition of 110 ps (clock nets
 keep 60 ps). C0 is a new layout of the top from the frozen RTL under the B0
 limits, on a narrower die (282.528 x 263.520 um), with the B0 slice
 unchanged; its pins stand at other places than those of A0 and B0
-(Implementation Plan, Section 13.3). ``make handoff`` copies every view of
-the three revisions from the signed-off build into
-``build/handoff/REVISION/LEVEL/`` (``a0``, ``b0`` or ``c0``, ``tfu_slice``
-or ``tfu_top``) and rebuilds nothing. Every file that a sign-off run of the
+(Implementation Plan, Section 13.3). D0 is the C0 top with a new layout of
+the slice for power, which keeps B0's abstract and limits (Implementation
+Plan, Section 14). ``make handoff`` copies every view of the four revisions
+from the signed-off build into ``build/handoff/REVISION/LEVEL/`` (``a0``,
+``b0``, ``c0`` or ``d0``, ``tfu_slice`` or ``tfu_top``) and rebuilds
+nothing. Every file that a sign-off run of the
 revision judged must carry the hash that the run recorded, or the hand-off
-stops. C0's slice folder holds the B0 slice. Each folder holds the files of
+stops. C0's slice folder holds the B0 slice, and D0's top folder holds
+the C0 top's database with the D0 slice's GDS merged. Each folder holds the files of
 the following table and ``manifest.tsv``, which names each file with its
 size, MD5 sum, the step that made it, the build file it was taken from, the
 commit and the run. ``HANDOFF_RUN`` on make's command line names the run.
@@ -274,7 +277,7 @@ powers are estimates, as stated in Section 7.
 8.4 Pins
 --------
 
-The pins by edge are those of Section 4 in all three revisions, and C0's
+The pins by edge are those of Section 4 in every revision, and C0's and D0's
 stand on the same edges at other places; B0 kept every pin, its order, the
 outline, the macros and the clock tree, as the B0 sign-off's frozen check
 confirms.
@@ -300,14 +303,29 @@ confirms.
   B0 files, which read the base files unchanged and then set the hold
   uncertainty and the transition.
 
-8.6 What is open or was not run
+8.6 What changed in D0
+----------------------
+
+- The D0 slice is a new layout from the frozen RTL with B0's abstract
+  (equal line for line after the writer's header) and B0's limits, placed
+  in the C0 top's unchanged database. Its flops and some of its logic are
+  regular-Vt where B0's were low-Vt, so the slice draws 68.74 mW against
+  B0's 69.11 mW (run 030).
+- The slice's registers are clocked 240.2 ps after its pin at SS and 139.9
+  ps at FF on average, against B0's 239.8 and 139.8 ps.
+- Setup slack inside the slice is +16.6 ps at SS (B0: +35.8 ps) and hold
+  slack +2.7 ps at FF (B0: +1.5 ps), with sign-off's parasitics.
+- The slice's views differ from B0's in their timing only. A chip that
+  holds the C0 top can take the D0 slice's GDS and views in place of B0's.
+
+8.7 What is open or was not run
 -------------------------------
 
 - The port wires over the slices pass the 110 ps transition with the
   BUFx4 driving cell and 10 fF load of the constraints. A chip that drives
   those inputs more weakly, or loads the outputs more, should time them
   again with its own drivers.
-- DRC of the top (all three revisions): two M4 rules stand open as tool rows at
+- DRC of the top (every revision): two M4 rules stand open as tool rows at
   the slices' memory pins, which the own check ``nested_boxes`` places and
   finds every marker on.
 - The memories are black boxes with typical timing only; their layout,

@@ -86,3 +86,18 @@ tfu_top-c0,setup_slack_ns,0.013944
 tfu_top-c0,synth_cells,18855
 tfu_top-c0,timed_endpoints,39416
 tfu_top-c0,wire_length_um,760998
+tfu_top-d0,bench_cycles,4000
+tfu_top-d0,bench_hits_per_kcycle,1000
+tfu_top-d0,cell_area_um2,5415.07
+tfu_top-d0,core_area_um2,18612.9
+tfu_top-d0,die_area_um2,74451.8
+tfu_top-d0,excepted_endpoints,324
+tfu_top-d0,exceptions,8
+tfu_top-d0,hold_slack_ns,0.004583
+tfu_top-d0,max_delays_ns,0.937
+tfu_top-d0,period_ns,0.937
+tfu_top-d0,power_mw,306.405
+tfu_top-d0,setup_slack_ns,0.013944
+tfu_top-d0,synth_cells,18855
+tfu_top-d0,timed_endpoints,39416
+tfu_top-d0,wire_length_um,760998
