@@ -63,8 +63,8 @@ HO_SLICE_VIEWS_a0 = $(SLICE_VIEWS)
 HO_SLICE_VIEWS_b0 = $(B0_SLICE_VIEWS)
 HO_SLICE_SPEF_a0  = $(BUILD)/tfu_slice/7_views
 HO_SLICE_SPEF_b0  = $(B0_DIR)/tfu_slice/8_4_views
-HO_SLICE_VIEWS_d0 = $(D0_VIEWS)
-HO_SLICE_SPEF_d0  = $(D0)/7_views
+HO_SLICE_VIEWS_d0 = $(BUILD)/tfu_slice_d0/views
+HO_SLICE_SPEF_d0  = $(BUILD)/tfu_slice_d0/7_views
 
 # ----------------------------------------------------------------------------
 # Sources
