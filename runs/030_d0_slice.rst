@@ -178,7 +178,58 @@ fell from 1.16 to 0.64 mW.
 The D0 abstract equals B0's line for line after the writer's header, so the
 top is C0's database unchanged (DEF MD5 00592a46be75).
 
-8 Not run or open
+8 D0 top, own checks and hand-off
+=================================
+
+A ``--record`` run of ``tfu_slice-d0`` on L3 gave SIGNOFF PASS with 28
+checks and wrote its figures to ``runs/signoff.csv``. The D0 top then
+signed off as follows (``--record`` run, figures written)::
+
+  SIGNOFF OPEN tfu_top-d0 (not signed off): 28 passed; open: drc
+  fail rule/M4.W.3: 906 of 'M4 vertical width may not be ...'
+  fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm'
+
+The markers are those of C0's windows and stand as tool rows. The top's
+power is 306.41 mW against its 306.58 mW goal, its IR drop 1.97% and its
+slack +13.9 ps of setup and +4.6 ps of hold, as C0's. ``make own_checks_d0``
+passed 13 of 13 checks. Its flat timing of the D0 slices in the C0 top is
+given in the following table beside C0's (run 029).
+
+==========================  ==========  ==========
+Figure                      C0          D0
+==========================  ==========  ==========
+Flat setup, SS (ps)         +8.8        +11.4
+Flat hold, FF (ps)          +1.6        +3.2
+Flat skew, core_clk (ps)    65.0        64.3
+Slice hold buffers (area)   4.54%       4.89%
+Slice SLVT cells            8.8%        4.7%
+==========================  ==========  ==========
+
+The equivalence checker proved the D0 slice's final layout equal to the
+frozen RTL (``make eqcheck_d0_slice``, EQUIVALENT). The D0 top's DEF is
+C0's (MD5 00592a46be75), which run 029 proved.
+
+``make build/handoff/d0/tfu_slice/manifest.tsv
+build/handoff/d0/tfu_top/manifest.tsv HANDOFF_RUN=030_d0_slice`` wrote both
+D0 folders with no hand step. The top's folder was read back in six fresh
+``sta`` sessions (mode by corner), as in run 031. The results (ps) are given
+in the following table.
+
+=====  ======  ===============  ================  ==============  ===============
+Mode   Corner  Setup, sign-off  Setup, read-back  Hold, sign-off  Hold, read-back
+=====  ======  ===============  ================  ==============  ===============
+func   SS      +13.9            +12.0             +25.3           +26.3
+func   TT      +130.4           +131.7            +15.0           +16.6
+func   FF      +183.7           +188.0            +4.6            +7.1
+shift  SS      +659.3           +654.0            +25.3           +26.3
+shift  TT      +753.8           +750.8            +15.0           +16.6
+shift  FF      +805.7           +803.6            +4.6            +7.1
+=====  ======  ===============  ================  ==============  ===============
+
+They equal C0's read-back of run 031, with the same gap from the folder's
+SPEF.
+
+9 Not run or open
 =================
 
 * The flat timing and skew own checks of D0 ran on the final layout only.
@@ -187,3 +238,9 @@ top is C0's database unchanged (DEF MD5 00592a46be75).
   typical-only memory Liberty and were not built.
 * No D0 row was in ``runs/signoff.csv`` before this run, so S2 failed
   ``record`` until a ``--record`` run wrote it.
+* The D0 configurations have not been through a clean-checkout
+  ``make signoff`` or ``--release``; no release holds D0 yet.
+* Building D0 in the release 1.2 tree rebuilt the B0 ECO and the C0 top,
+  since the ECO legalizer's source text had changed. Their DEFs came out
+  with run 029's MD5s (B0 slice dd509d6a4489, B0 top 4c344c2edb1e, C0 top
+  00592a46be75).
