@@ -206,8 +206,9 @@ Slice SLVT cells            8.8%        4.7%
 ==========================  ==========  ==========
 
 The equivalence checker proved the D0 slice's final layout equal to the
-frozen RTL (``make eqcheck_d0_slice``, EQUIVALENT). The D0 top's DEF is
-C0's (MD5 00592a46be75), which run 029 proved.
+frozen RTL (EQUIVALENT, with the D0 slice target of the equivalence make
+include in ``tools/``). The D0 top's DEF is C0's (MD5 00592a46be75), which
+run 029 proved.
 
 ``make build/handoff/d0/tfu_slice/manifest.tsv
 build/handoff/d0/tfu_top/manifest.tsv HANDOFF_RUN=030_d0_slice`` wrote both
