@@ -230,6 +230,15 @@ shift  FF      +805.7           +803.6            +4.6            +7.1
 They equal C0's read-back of run 031, with the same gap from the folder's
 SPEF.
 
+``--release`` was run on both D0 configurations in this build, each in a
+folder of its own under ``build/signoff_release/``::
+
+  SIGNOFF PASS tfu_slice-d0: 29 passed
+  SIGNOFF FAIL tfu_top-d0 (not signed off): 29 passed; failed: drc
+
+The top fails only on its two pending DRC rows, which ``--release`` does
+not accept, as the other tops in run 029.
+
 9 Not run or open
 =================
 
@@ -240,7 +249,8 @@ SPEF.
 * No D0 row was in ``runs/signoff.csv`` before this run, so S2 failed
   ``record`` until a ``--record`` run wrote it.
 * The D0 configurations have not been through a clean-checkout
-  ``make signoff`` or ``--release``; no release holds D0 yet.
+  ``make signoff``, and ``--release`` ran on this build only; no release
+  holds D0 yet.
 * Building D0 in the release 1.2 tree rebuilt the B0 ECO and the C0 top,
   since the ECO legalizer's source text had changed. Their DEFs came out
   with run 029's MD5s (B0 slice dd509d6a4489, B0 top 4c344c2edb1e, C0 top
