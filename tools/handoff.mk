@@ -61,10 +61,7 @@ HO_TARGET_d0  = d0
 # and signed off with.
 HO_SLICE_VIEWS_a0 = $(SLICE_VIEWS)
 HO_SLICE_VIEWS_b0 = $(B0_SLICE_VIEWS)
-HO_SLICE_SPEF_a0  = $(BUILD)/tfu_slice/7_views
-HO_SLICE_SPEF_b0  = $(B0_DIR)/tfu_slice/8_4_views
 HO_SLICE_VIEWS_d0 = $(BUILD)/tfu_slice_d0/views
-HO_SLICE_SPEF_d0  = $(BUILD)/tfu_slice_d0/7_views
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -76,7 +73,6 @@ ho_final     = $(HO_DB_DIR_$(call ho_rev,$(1),$(2)))/$(or $(HO_LEVEL_DIR_$(1)_$(
 ho_step      = $(HO_STEP_$(call ho_rev,$(1),$(2)))+$(HO_FINAL_$(call ho_rev,$(1),$(2)))
 ho_target    = $(call HO_TARGET_$(call ho_rev,$(1),$(2)),$(2))
 ho_views_dir = $(HO_SLICE_VIEWS_$(call ho_rev,$(1),tfu_slice))
-ho_spef      = $(HO_SLICE_SPEF_$(call ho_rev,$(1),tfu_slice))
 
 # Constraints by mode and corner: the project's SDC of the mode, with each
 # port budget written against the reference pin that sign-off resolved in
@@ -86,6 +82,12 @@ ho_signoff   = $(BUILD)/signoff/$(call HO_SIGNOFF_$(call ho_rev,$(1),$(2)),$(2))
 ho_report    = $(call ho_signoff,$(1),$(2))/report.json
 ho_mode_sdc  = $(HO_SDC_DIR_$(call ho_rev,$(1),$(2)))/$(2)$(if $(filter shift,$(3)),_shift).sdc
 ho_effective = $(call ho_signoff,$(1),$(2))/timing/$(3)/$(4)/effective.sdc
+
+# Parasitics: sign-off's extraction of the level, which its timing read.
+# The layout flow's extractor gives the same layout about 8% more wire
+# capacitance (run 032), so a folder with the flow's SPEF would time other
+# than sign-off did.
+ho_parasitics = $(call ho_signoff,$(1),$(2))/parasitics/$(3).spef
 
 # The hand-off takes every file as the build holds it and never makes one,
 # because a stale flow stamp or another thread count would rebuild whole
@@ -102,7 +104,8 @@ ho_need = $(foreach path,$(1),test -f $(path) || \
 # They are written again when the content of their inputs changes.
 ho_view_slice = $(call ho_views_dir,$(1))/tfu_slice.lef \
   $(foreach c,$(VIEW_CORNERS),$(call ho_views_dir,$(1))/tfu_slice_$(c).lib)
-ho_view_sdcs  = $(foreach c,$(VIEW_CORNERS),$(call ho_effective,$(1),tfu_top,func,$(c)))
+ho_view_sdcs  = $(foreach c,$(VIEW_CORNERS),$(call ho_effective,$(1),tfu_top,func,$(c)) \
+  $(call ho_parasitics,$(1),tfu_top,$(c)))
 
 ho_view_inputs = $(call ho_final,$(1),tfu_top).odb $(call ho_view_slice,$(1)) $(call ho_view_sdcs,$(1))
 HO_VIEW_SCRIPTS = flow/handoff/views.tcl flow/handoff/sdc_resolve.py flow/handoff/sdc_inline.py
@@ -115,7 +118,7 @@ $(HANDOFF_DIR)/logs/%_views.inputs: $$(call stamp_changed,$$@,$$(call ho_view_in
 
 define handoff_top_views
 $(HANDOFF_DIR)/$(1)/tfu_top/tfu_top_$(2).lib: $(HANDOFF_DIR)/logs/$(1)_views.inputs \
-    $$$$(call record_changed,$(HANDOFF_DIR)/logs/$(1)_views_$(2).inputs,$(HO_VIEW_SCRIPTS),$(HANDOFF_RUN))
+    $$$$(call stamp_changed,$(HANDOFF_DIR)/logs/$(1)_views_$(2).inputs,$(HO_VIEW_SCRIPTS),$(HANDOFF_RUN))
 	@mkdir -p $(HANDOFF_DIR)/$(1)/tfu_top $(HANDOFF_DIR)/logs
 	@echo "hand-off $(1) tfu_top views $(2)"
 	@$(PYTHON) flow/handoff/sdc_resolve.py --sdc $(call ho_mode_sdc,$(1),tfu_top,func) \
@@ -125,6 +128,7 @@ $(HANDOFF_DIR)/$(1)/tfu_top/tfu_top_$(2).lib: $(HANDOFF_DIR)/logs/$(1)_views.inp
 	  MACRO_LEFS="$(filter-out $(SLICE_VIEWS)/%,$(MACRO_LEFS_tfu_top)) $(call ho_views_dir,$(1))/tfu_slice.lef" \
 	  MACRO_LIB_FILES="$(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_tfu_top)) $(call ho_views_dir,$(1))/tfu_slice_$(2).lib" \
 	  DB_FILE=$(call ho_final,$(1),tfu_top).odb SDC_FILE=$(HANDOFF_DIR)/logs/$(1)_tfu_top_func_$(2).sdc \
+	  SPEF_FILE=$(call ho_parasitics,$(1),tfu_top,$(2)) \
 	  OUT_DIR=$(HANDOFF_DIR)/$(1)/tfu_top \
 	  $(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/handoff/views.tcl \
 	    > $(HANDOFF_DIR)/logs/$(1)_tfu_top_$(2).log 2>&1 || \
@@ -150,12 +154,12 @@ ho_common = \
 ho_slice_entries = \
   tfu_slice.lef|$(call ho_rev,$(1),tfu_slice)+slice+views,+SS+session|$(call ho_views_dir,$(1))/tfu_slice.lef \
   $(foreach c,$(VIEW_CORNERS),tfu_slice_$(c).lib|$(call ho_rev,$(1),tfu_slice)+slice+views,+$(c)+session|$(call ho_views_dir,$(1))/tfu_slice_$(c).lib \
-    tfu_slice_$(c).spef|$(call ho_rev,$(1),tfu_slice)+slice+views,+$(c)+session|$(call ho_spef,$(1))_$(c).spef)
+    tfu_slice_$(c).spef|sign-off+extraction|$(call ho_parasitics,$(1),tfu_slice,$(c)))
 
 ho_top_entries = \
   tfu_top.lef|views.tcl,+SS+session|here \
   $(foreach c,$(VIEW_CORNERS),tfu_top_$(c).lib|views.tcl,+$(c)+session|here \
-    tfu_top_$(c).spef|views.tcl,+$(c)+session|here \
+    tfu_top_$(c).spef|sign-off+extraction|$(call ho_parasitics,$(1),tfu_top,$(c)) \
     tfu_top_views_$(c).sdc|views.tcl,+$(c)+session|here)
 
 ho_entries = $(call ho_common,$(1),$(2)) $(if $(filter tfu_slice,$(2)),$(call ho_slice_entries,$(1)),$(call ho_top_entries,$(1)))
@@ -165,9 +169,11 @@ ho_sources = $(foreach e,$(call ho_entries,$(1),$(2)),$(filter-out here,$(word 3
 # must have the bytes that it judged, and the GDS and DEF must be among them.
 ho_reports = $(call ho_report,$(1),tfu_slice) $(call ho_report,$(1),tfu_top)
 
-# A folder is written again when its manifest is missing, when a source or
-# sign-off report is newer than it, or when its scripts or run name change.
-# The sources are not prerequisites, so that make never rebuilds one.
+# A folder is written again when its manifest or record is missing, when a
+# source or sign-off report is newer than it, or when its scripts, its list
+# of files and sources or its run name change. The sources are not
+# prerequisites, so that make never rebuilds one. The settings are held in a
+# variable of each folder, since their text has commas.
 ho_newer = $(shell test -f $(1) || echo FORCE; for file in $(2); do test $$file -nt $(1) && echo FORCE && break; done)
 HO_FOLDER_SCRIPTS = flow/handoff/sdc_inline.py flow/handoff/sdc_resolve.py flow/handoff/manifest.py
 
@@ -176,7 +182,7 @@ HO_FOLDER_SCRIPTS = flow/handoff/sdc_inline.py flow/handoff/sdc_resolve.py flow/
 define handoff_folder
 $(HANDOFF_DIR)/$(1)/$(2)/manifest.tsv: $(if $(filter tfu_top,$(2)),$(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/tfu_top/tfu_top_$(c).lib)) \
     $$$$(call ho_newer,$$$$@,$(call ho_sources,$(1),$(2)) $(call ho_reports,$(1))) \
-    $$$$(call record_changed,$(HANDOFF_DIR)/logs/$(1)_$(2)_folder.inputs,$(HO_FOLDER_SCRIPTS),$(HANDOFF_RUN))
+    $$$$(call stamp_changed,$(HANDOFF_DIR)/logs/$(1)_$(2)_folder.inputs,$(HO_FOLDER_SCRIPTS),$$$$(HO_FOLDER_SETTINGS_$(1)_$(2)))
 	@rm -f $$@
 	@$(call ho_need,$(filter-out $(BUILD)/signoff/%,$(call ho_sources,$(1),$(2))),$(call ho_target,$(1),$(2)))
 	@$(call ho_need,$(filter $(BUILD)/signoff/%,$(call ho_sources,$(1),$(2))) $(call ho_reports,$(1)),signoff)
@@ -190,8 +196,10 @@ $(HANDOFF_DIR)/$(1)/$(2)/manifest.tsv: $(if $(filter tfu_top,$(2)),$(foreach c,$
 	@$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF_DIR)/$(1)/$(2) --revision $(1) --level $(2) --run "$(HANDOFF_RUN)" \
 	  $(foreach r,$(call ho_reports,$(1)),--signoff $(r)) --signed $(2).gds --signed $(2).def \
 	  $(foreach e,$(call ho_entries,$(1),$(2)),--entry "$(subst $(BUILD)/,build/,$(e))")
-	$$(call record,$(HANDOFF_DIR)/logs/$(1)_$(2)_folder.inputs,$(HO_FOLDER_SCRIPTS),$(HANDOFF_RUN))
+	$$(call record,$(HANDOFF_DIR)/logs/$(1)_$(2)_folder.inputs,$(HO_FOLDER_SCRIPTS),$$(HO_FOLDER_SETTINGS_$(1)_$(2)))
 endef
+$(foreach rev,$(HANDOFF_REVISIONS),$(foreach level,tfu_slice tfu_top,\
+  $(eval HO_FOLDER_SETTINGS_$(rev)_$(level) = $(HANDOFF_RUN) $(call ho_entries,$(rev),$(level)))))
 $(foreach rev,$(HANDOFF_REVISIONS),$(foreach level,tfu_slice tfu_top,$(eval $(call handoff_folder,$(rev),$(level)))))
 
 .PHONY: handoff
