@@ -541,3 +541,58 @@ drc_draws:
 	  cat $(BUILD)/signoff/$${level}_draws.txt; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off read-back (outside CI)
+# ----------------------------------------------------------------------------
+
+# Each hand-off folder is read back in a fresh timing session for each mode
+# and corner, from the folder's files and the kit's, and its worst slacks are
+# set against the sign-off figures of the same level, mode and corner. A
+# session runs again when the content of a file that it reads changes.
+READBACK_DIR    = $(HANDOFF_DIR)/readback
+READBACK_LEVELS := tfu_slice tfu_top
+READBACK_MODES  := func shift
+READBACK_LIBS_tfu_slice = $(MACRO_LIBS_tfu_slice)
+READBACK_LIBS_tfu_top   = $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_tfu_top))
+
+# Revision, level, mode, corner
+rb_name   = $(READBACK_DIR)/$(1)_$(2)_$(3)_$(4)
+rb_libs   = $(LIBS_$(4)) $(READBACK_LIBS_$(2))
+rb_inputs = $(if $(filter tfu_top,$(2)),$(HANDOFF_DIR)/$(1)/tfu_slice/tfu_slice_$(4).lib) \
+  $(HANDOFF_DIR)/$(1)/$(2)/$(2).v $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(4).spef \
+  $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3)_$(4).sdc flow/handoff/readback.tcl
+rb_each   = $(foreach rev,$(HANDOFF_REVISIONS),$(foreach level,$(READBACK_LEVELS),\
+  $(foreach mode,$(READBACK_MODES),$(foreach c,$(VIEW_CORNERS),$(call $(1),$(rev),$(level),$(mode),$(c))))))
+rb_log    = $(call rb_name,$(1),$(2),$(3),$(4)).log
+rb_row    = --row $(1):$(2):$(3):$(4):$(call rb_log,$(1),$(2),$(3),$(4)):$(call ho_report,$(1),$(2))
+rb_report = $(call ho_report,$(1),$(2))
+
+define handoff_readback
+$(call rb_log,$(1),$(2),$(3),$(4)): | $(HANDOFF_DIR)/$(1)/tfu_top/manifest.tsv $(HANDOFF_DIR)/$(1)/tfu_slice/manifest.tsv
+$(call rb_log,$(1),$(2),$(3),$(4)): \
+    $$$$(call stamp_changed,$(call rb_name,$(1),$(2),$(3),$(4)).inputs,$(call rb_inputs,$(1),$(2),$(3),$(4)),$(call rb_libs,$(1),$(2),$(3),$(4)))
+	@mkdir -p $(READBACK_DIR)
+	@echo "read-back $(1) $(2) $(3) $(4)"
+	@HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) READBACK_LEVEL=$(2) READBACK_MODE=$(3) READBACK_CORNER=$(4) \
+	  LIB_FILES="$(call rb_libs,$(1),$(2),$(3),$(4))" READBACK_SDC=$(call rb_name,$(1),$(2),$(3),$(4)).sdc \
+	  sta -no_init -no_splash -threads 4 -exit flow/handoff/readback.tcl > $$@.part 2>&1 || \
+	  { tail -n 20 $$@.part; exit 1; }
+	@mv $$@.part $$@
+	$$(call record,$(call rb_name,$(1),$(2),$(3),$(4)).inputs,$(call rb_inputs,$(1),$(2),$(3),$(4)),$(call rb_libs,$(1),$(2),$(3),$(4)))
+endef
+$(foreach rev,$(HANDOFF_REVISIONS),$(foreach level,$(READBACK_LEVELS),$(foreach mode,$(READBACK_MODES),\
+  $(foreach c,$(VIEW_CORNERS),$(eval $(call handoff_readback,$(rev),$(level),$(mode),$(c)))))))
+
+RB_LOGS    = $(call rb_each,rb_log)
+RB_REPORTS = $(sort $(call rb_each,rb_report))
+
+$(READBACK_DIR)/readback.txt: $$(call stamp_changed,$(READBACK_DIR)/readback.inputs,$$(RB_LOGS) $$(RB_REPORTS) flow/records/readback_table.py) \
+    $$(RB_LOGS)
+	$(PYTHON) flow/records/readback_table.py $(call rb_each,rb_row) > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+	$(call record,$(READBACK_DIR)/readback.inputs,$(RB_LOGS) $(RB_REPORTS) flow/records/readback_table.py)
+
+.PHONY: handoff_readback
+handoff_readback: $(READBACK_DIR)/readback.txt

@@ -5,7 +5,9 @@
 # Each corner has a session of its own, because a session with several
 # corners loaded gives every view the slow corner's clock-to-output. The
 # constraints are read with the project's own files in line and without
-# set_driving_cell, which a timing model would count into every arc.
+# set_driving_cell, which a timing model would count into every arc. The
+# parasitics are sign-off's extraction of the level, which the folder also
+# carries, so that the timing model and the SPEF time as sign-off did.
 
 source flow/common/read_views.tcl
 
@@ -39,9 +41,7 @@ read_sdc $out/${design}_views_$corner.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/${design}_$corner.spef
-read_spef $out/${design}_$corner.spef
+read_spef $::env(SPEF_FILE)
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
