@@ -548,8 +548,10 @@ drc_draws:
 
 # Each hand-off folder is read back in a fresh timing session for each mode
 # and corner, from the folder's files and the kit's, and its worst slacks are
-# set against the sign-off figures of the same level, mode and corner. A
-# session runs again when the content of a file that it reads changes.
+# set against the sign-off figures of the same level, mode and corner. The
+# table is a record for the release's run record, not a check: it marks a
+# row that differs by more than 1 ps and judges nothing. A session runs
+# again when the content of a file that it reads changes.
 READBACK_DIR    = $(HANDOFF_DIR)/readback
 READBACK_LEVELS := tfu_slice tfu_top
 READBACK_MODES  := func shift

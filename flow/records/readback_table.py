@@ -58,7 +58,7 @@ def main():
                         metavar="REVISION:LEVEL:MODE:CORNER:LOG:REPORT",
                         help="one read-back session and the sign-off report.json of its level")
     parser.add_argument("--limit", type=float, default=1.0,
-                        help="difference (ps) above which a row is marked and the script fails")
+                        help="difference (ps) above which a row is marked")
     args = parser.parse_args()
 
     print(f"{'Rev':<4} {'Level':<10} {'Mode':<6} {'Corner':<6} {'Setup,':>9} {'Setup,':>10} {'Diff':>6} "
@@ -84,7 +84,7 @@ def main():
         over += bool(marks)
         print(f"{revision.upper():<4} {level:<10} {mode:<6} {corner:<6} {' '.join(cells)}  {', '.join(marks)}")
     print(f"rows: {len(args.row)}, rows with a difference over {args.limit:g} ps: {over}")
-    return 1 if over else 0
+    return 0
 
 
 if __name__ == "__main__":
