@@ -228,10 +228,11 @@ table.
 |      | the clock tree and flops with no figure.     |          | the top goal is C0's own 31.5 mW plus    |                              |
 |      |                                              |          | four slices.                             |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| D3   | The read-back compared one sign-off figure   | Medium   | Each mode and corner is compared with    | Run 031                      |
-|      | per corner with each mode, and the hold gap  |          | sign-off's own figure for that mode, and |                              |
-|      | followed the mode (6.6 to 9.0 ps in shift    |          | the hand-off constraints are checked     |                              |
-|      | mode at SS, with one SPEF for both).         |          | against those that sign-off timed.       |                              |
+| D3   | The read-back compared one sign-off figure   | Medium   | Each mode and corner is compared with    | Runs 031 and 032 (the        |
+|      | per corner with each mode, and the hold gap  |          | sign-off's own figure for that mode, and | read-back record of release  |
+|      | followed the mode (6.6 to 9.0 ps in shift    |          | the hand-off constraints are checked     | 1.3)                         |
+|      | mode at SS, with one SPEF for both).         |          | against those that sign-off timed. The   |                              |
+|      |                                              |          | folders carry sign-off's SPEF.           |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | D4   | B0 is a script on A0's routed database, so   | Medium   | The estimate is calibrated on A0's tree  | Plan Section 14.2            |
 |      | it has no placement, tree or global-route    |          | and global-route databases against       |                              |

@@ -204,9 +204,9 @@ File                       Content
 ``LEVEL.lef``              abstract with pins, obstructions and supply pins
 ``LEVEL_SS.lib``           timing model at SS (0.63 V, 100 C), likewise ``_TT`` and
                            ``_FF``; each corner was written in a session of its own
-``LEVEL_SS.spef``          parasitics of the level at that corner (ASAP7 has one set
-                           of RC rules, so the three files differ only in their
-                           headers)
+``LEVEL_SS.spef``          parasitics of the level: sign-off's extraction, copied
+                           from the revision's sign-off run (ASAP7 has one set of
+                           RC rules, so the three files are the same)
 ``LEVEL.v``                routed netlist; the top instantiates ``tfu_slice``
 ``LEVEL_func_SS.sdc``      constraints of the functional mode at SS, likewise
                            ``_TT``, ``_FF`` and ``LEVEL_shift_*.sdc`` for shift
@@ -238,7 +238,10 @@ would leave every register behind a clock gate untimed in shift mode.
 The views were written from constraints without
 ``set_driving_cell``, because a timing model counts the driving cell into
 every arc. The chip's own drivers therefore come on top of the Liberty
-arcs.
+arcs. The top's timing views were written from sign-off's SPEF of the top.
+The slice's timing views are those that the top was built and signed off
+with, written by the layout flow from its own extraction, which gives the
+same layout about 8% more wire capacitance than sign-off's (run 032).
 
 To use a revision, read the top's LEF and Liberty of the corner, or, for
 flat analysis, both netlists with the slice's SPEF read once for each of
@@ -332,14 +335,15 @@ confirms.
   power and timing at SS and FF are estimates.
 - No LVS deck exists for ASAP7: sign-off traced metal and vias to the cells'
   pins and extracted no device. No antenna rules exist for the kit.
-- The hand-off views were not read back by a chip-level flow. Each top's
-  folder was loaded alone in fresh timing sessions, by revision, mode and
-  corner, and its constraints equal those that sign-off timed in every
-  mode, but for the shift files' case analysis above (run 031). The shift
-  files of the release 1.2 folders still hold it on the port. Its SPEF is the flow's own extraction, not sign-off's,
-  and holds about 8% more wire capacitance. The hold slack read there is
-  the same in both modes and up to 2.7 ps more optimistic than sign-off's
-  (A0 at FF), and setup lies between 5.3 ps below and 4.4 ps above it. With
-  sign-off's SPEF the session gives sign-off's figures. The sign-off
-  figures of the release record, not those of a session on the folder,
-  are the level's figures.
+- The hand-off views were not read back by a chip-level flow, and no
+  session read the LEF files. ``make handoff_readback`` loads every folder
+  of the four revisions alone in fresh timing sessions, one for each
+  level, mode and corner (48 sessions), and sets the worst setup and hold
+  slack against sign-off's figures of the same level, mode and corner, as
+  a record, not a check. In release 1.3 all 48 sessions gave
+  sign-off's figures to within 0.001 ps (run 032). Only the worst slacks
+  were compared, not the path lists. A session reads the folder's
+  timing views, netlists and SPEF, so a flat analysis of the unit, with
+  the slice's netlist and SPEF in each of the four instances, was not part
+  of the read-back; the own check ``flat`` times the unit so on the build's
+  databases.

@@ -63,3 +63,10 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 030_d0_slice G3,2026-12-24,25d42a7-dirty,tfu_slice D0,5_1_grt,25.8,0.0,5.7,0,,5178.5,32924
 030_d0_slice S1,2026-12-24,25d42a7-dirty,tfu_slice D0,signoff,17.0,0.0,2.7,0,0,4897.3,29712
 030_d0_slice S2,2026-12-24,88753e6-dirty,tfu_slice D0,signoff,16.6,0.0,2.7,0,0,4897.3,29712
+032_release_1_3,2026-12-24,884e8bd,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
+032_release_1_3,2026-12-24,884e8bd,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
+032_release_1_3,2026-12-24,884e8bd,tfu_slice B0,signoff,35.8,0.0,1.5,0,0,4886.5,29504
+032_release_1_3,2026-12-24,884e8bd,tfu_top B0,signoff,51.7,0.0,2.5,0,1389,5572.0,39369
+032_release_1_3,2026-12-24,884e8bd,tfu_top C0,signoff,13.9,0.0,4.6,0,912,5415.1,39038
+032_release_1_3,2026-12-24,884e8bd,tfu_slice D0,signoff,16.6,0.0,2.7,0,0,4897.3,29712
+032_release_1_3,2026-12-24,884e8bd,tfu_top D0,signoff,13.9,0.0,4.6,0,912,5415.1,39038
