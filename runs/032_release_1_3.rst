@@ -300,8 +300,9 @@ exit 0, the verdict lines as in runs 029 and 030 (excerpts in
 
 The project's CI ran ``.ci/run`` on 884e8bd when it landed, and passed
 (486 s). The commits after 884e8bd change the hand-off, its read-back,
-the tools' README and documents; a clean clone of the commit that adds
-this record is run through ``.ci/run`` below.
+the tools' README and documents. A clean clone of 0261161, the commit
+that adds this record, ran ``.ci/run`` with an empty ``HOME``: 10 passed,
+0 failed (8 minutes). ``signoff lock`` gave LOCK PASS on the same tree.
 
 10 Open
 =======
