@@ -24,8 +24,9 @@ in every run (``lock``: 3 of 3 items passed).
 Beside it, in folders of their own (``--out build/signoff_release/NAME``),
 the sign-off command ran once more on each of the seven configurations with
 ``--release`` (``-j 5``), each after the ordinary run of its configuration
-had ended. The equivalence checker's C0 top and D0 slice targets (in the
-tools' make include) then ran in the same build.
+had ended. The lock compared in all fourteen runs. The equivalence
+checker's C0 top and D0 slice targets (in the tools' make include) ran in
+the same build after the hand-off below.
 
 The hand-off and its read-back ran in the same checkout after it was moved
 to commit 6ae93d8, whose changes after 884e8bd touch the hand-off,
