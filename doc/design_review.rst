@@ -205,11 +205,14 @@ fill tree's span and the IR split, and found them sound.
 4 Review of the D0 slice
 ========================
 
-The D0 slice (Implementation Plan, Section 14) was reviewed once, before
-its first layout, by a reviewer who read the requirements, the plan
-(Sections 2, 7, 8, 10 and 13), runs 020, 028 and 029 and the sign-off
-configurations. The findings and their fixes are given in the following
-table.
+The D0 change was reviewed before its job was written, by a reviewer who
+read the requirements, the plan (Sections 2, 7, 8, 10 and 13), runs 020,
+028 and 029, the sign-off configurations and the draft of the job. Its
+findings D1 to D5 and their fixes are given in the following table. Plan
+Section 14 itself had no review: it landed with its goals and the D0
+layouts in one commit after the first D0 sign-off, and its goals were
+written after the global-route trials and two D0 layouts. Row D6 lists
+that miss.
 
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | ID   | Failing case                                 | Severity | Fix                                      | Covered by                   |
@@ -223,9 +226,10 @@ table.
 |      | sees it.                                     |          |                                          |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | D2   | Power goals fixed before any breakdown had   | High     | The slice goal is 69.1 mW less the       | Plan Sections 14.1 and 14.3, |
-|      | no basis. The buffers that layout adds carry |          | estimated savings of the levers kept,    | the power_mw goals of both   |
-|      | about 1 mW, so a 7 mW cut had to come from   |          | set before the first D0 sign-off, and    | D0 configurations            |
-|      | the clock tree and flops with no figure.     |          | the top goal is C0's own 31.5 mW plus    |                              |
+|      | no basis. The buffers that layout adds carry |          | estimated savings of the levers kept. It | the power_mw goals of both   |
+|      | about 1 mW, so a 7 mW cut had to come from   |          | was set before the first D0 sign-off,    | D0 configurations            |
+|      | the clock tree and flops with no figure.     |          | not before the first layout as asked.    |                              |
+|      |                                              |          | The top goal is C0's own 31.5 mW plus    |                              |
 |      |                                              |          | four slices.                             |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | D3   | The read-back compared one sign-off figure   | Medium   | Each mode and corner is compared with    | Runs 031 and 032 (the        |
@@ -244,3 +248,93 @@ table.
 |      | passes its own sign-off and reads about      |          | for a locked limit under [limits], so    |                              |
 |      | 1.02% under C0.                              |          | the bar stands as a goal on the figure.  |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| D6   | Plan Section 14 and its goals were not       | Miss     | None for D0. For E0, the plan section,   | Listed as a miss             |
+|      | reviewed before the D0 layouts, and landed   |          | its own review (Section 6) and the goals |                              |
+|      | in one commit after the first D0 sign-off.   |          | land ahead of the first ECO run.         |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+
+5 Review of the E0 job
+======================
+
+The E0 change was reviewed before its job was written, by a reviewer who
+read the requirements, the plan (Sections 8.3, 8.4, 13 and 14), runs 030
+and 032, the sign-off configurations, the memory wrappers and models, and
+the draft of the job. The findings E1 to E4 and their fixes are given in
+the following table.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                                 | Severity | Fix                                      | Covered by                   |
++======+==============================================+==========+==========================================+==============================+
+| E1   | The design's clock gate holds ICGx1, which   | High     | The patch has its own wrapper with       | Plan Section 15.3, the       |
+|      | gives about 357 ps of transition into a      |          | ICGx8DC (40.6 ps at SS), and each        | transition and gating checks |
+|      | memory clock pin's 25 fF at SS. Behind D0's  |          | enable's slack is given at the gate's    | of both E0 sign-offs, and    |
+|      | leaf the memory clock would come 161 ps      |          | enable pin with its own setup and clock. | ``check_memory_clock``       |
+|      | later at SS and 68 ps at FF, and the 828     |          |                                          |                              |
+|      | slice and 666 top memory inputs fail hold.   |          |                                          |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| E2   | D0's clock-tree stage roots one memory       | Medium   | The fallback has a memory-branch stage   | The byte-for-byte rebuild of |
+|      | branch on the memories' shared clock net,    |          | of its own, the shared stage scripts     | A0 to D0 in release 1.4      |
+|      | which the patched netlist no longer has, and |          | stay as they are, and the slice's mean   | (Plan Section 15.9)          |
+|      | a new layout moves the slice's registers     |          | register arrival is held to Section      |                              |
+|      | against C0's 240 ps lead.                    |          | 14.4.                                    |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| E3   | The memories' 47.68 mW hold 1.55 mW of       | Medium   | Each pin saves 2.870 mW times its        | Plan Sections 15.2, 15.7 and |
+|      | leakage and 0.17 mW of switching. A saving   |          | disabled share, and the per-memory       | 15.8, and the E0 run record  |
+|      | of 47.68 / 16 mW a pin overstates it by      |          | comparison uses internal power alone.    |                              |
+|      | 1.3 mW, and a 5% check on each memory's      |          |                                          |                              |
+|      | total trips on its leakage.                  |          |                                          |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| E4   | Sign-off's skew and latency count only a     | Medium   | ``check_memory_clock`` measures each     | E0's own checks              |
+|      | level's registers, so a gate that moves a    |          | memory clock pin at SS and FF from the   |                              |
+|      | bank's clock 10 ps later at FF passes every  |          | sign-off extraction of D0, C0 and E0 and |                              |
+|      | named check.                                 |          | judges it against its window.            |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+
+6 Review of the E0 plan section
+===============================
+
+The E0 section of the plan (Implementation Plan, Section 15) was reviewed
+once before the first E0 ECO run, by a reviewer who read only the
+requirements and that section and checked the gate cells against the kit's
+Liberty. Its findings and the fixes made to the section are given in the
+following table.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| ID   | Failing case                                 | Severity | Fix                                      | Covered by                   |
++======+==============================================+==========+==========================================+==============================+
+| P1   | The saving of 33.7 mW a slice exceeds the    | Medium   | Sections 15.2 and 15.8 say that the      | Plan Section 15.2, the E0    |
+|      | specification's whole power of the 12        |          | savings and goals rest on the memories'  | run record's per-memory      |
+|      | memories (10.4 mW), because the memories'    |          | typical-only Liberty and are estimates,  | comparison (Section 15.7)    |
+|      | Liberty gives every one the same 1.345 pJ an |          | and give about 7.8 mW when scaled to the |                              |
+|      | edge, and the plan did not mark it.          |          | specification's figures.                 |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| P2   | The estimate put a tag write enable at       | Medium   | The enable cells stand beside the parity | The setup check of           |
+|      | -0.8 ps at the memory pin, before the enable |          | register, so the loop's net gains two    | ``tfu_slice-e0``             |
+|      | cells' wire, on the tag loop.                |          | pin loads. A second attempt enables both |                              |
+|      |                                              |          | write gates from ``s3_lookup_q`` alone.  |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| P3   | Nothing showed that the tag write clock is   | Medium   | The patched tag wrapper asserts that     | The bench on the patched RTL |
+|      | enabled in every cycle with a write, since   |          | every write falls on an enabled write    | and ``make                   |
+|      | the wrapper proof leaves that enable free.   |          | clock, and a proof of the tag stage      | check_memory_gates``         |
+|      |                                              |          | shows it holds.                          |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| P4   | The wrapper proof had no failing run on a    | Low      | ``make check_memory_gates_reject`` runs  | That target                  |
+|      | bad input.                                   |          | the proof on a copy whose write gate     |                              |
+|      |                                              |          | takes the read enable, and must fail.    |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| P5   | A fallback slice layout moves every cell     | Low      | The fallback has a configuration of its  | Plan Section 15.9            |
+|      | against the 594-cell goal, and its new tree  |          | own without the move budget and the      |                              |
+|      | voids the arrival windows.                   |          | frozen table, and its windows are        |                              |
+|      |                                              |          | derived again from its tree stage.       |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| P6   | The top's breakdown counts 39,042 cells and  | Low      | The breakdown's logic count holds the    | Plan Section 15.1            |
+|      | the move budget 39,038.                      |          | four slice instances, which the section  |                              |
+|      |                                              |          | now says.                                |                              |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------+
+
+The review also worked the move budgets, the top's own 31.45 mW, the
+2.870 mW a pin, every saving row and both totals, the enabled shares
+against each other, the gate table against the Liberty, the 35 to 58 ps
+miss of an enable taken from the tag loop, the 67 gates, the directions of
+the arrival windows, the function argument with two gated clocks on a
+register file, scan shift, and the power goals, and found them sound.

@@ -1398,3 +1398,314 @@ Gate the tag arrays' write clocks   0.1-0.3%           5.7 mW
 Together about 34.8 mW a slice, or 139 mW of the unit, against about
 0.3 mW from layout. These rest on the memories' typical-only Liberty and
 are estimates.
+
+15 E0 memory clock gating
+=========================
+
+E0 gates every memory clock with its own access. It is a late change to the
+released databases: an RTL patch (``eco/e0_memory_clock_gates.patch``) that
+make applies to a copy of the frozen RTL, and a scripted ECO on the D0
+slice's routed database and on the C0 top's routed database (the D0 top's).
+Both levels meet the B0 limits. The slice keeps B0's abstract, so the build
+compares the E0 slice's LEF with B0's line for line and stops where they
+differ. Floorplan, pins, outline, macros and the register clock tree stay as
+they are; only the memory clock branches change, and each level's
+``[frozen]`` table names the gates, the enable cells and the removed leaf
+buffers under ``except``. At most 594 standard cells may move in the slice
+and 780 in the top (2% of D0's 29,712 and C0's 39,038 placed cells).
+
+15.1 Where the top's power goes
+-------------------------------
+
+The top's own 31.45 mW (the D0 top's 306.41 mW less four D0 slices of
+68.739 mW, run 032) is broken down in the following table from sign-off's
+per-instance power (``flow/records/power_breakdown.py`` on the
+``tfu_top-d0`` run of release 1.3), as Section 14.1 did for the slice.
+
+==================================  ======  =========  ======
+Kind                                Cells   Power, mW  Share
+==================================  ======  =========  ======
+Memories, clock pins                3       9.00       28.6%
+Memories, fixed share (limits)              8.50       27.0%
+Flops                               7,590   5.25       16.7%
+Slew and timing buffers             13,738  4.90       15.6%
+Clock tree                          548     2.55       8.1%
+Synthesized logic                   10,943  0.80       2.5%
+Hold buffers                        6,177   0.42       1.4%
+Clock gates                         46      0.03       0.1%
+==================================  ======  =========  ======
+
+The three memories' 9.00 mW hold 8.61 mW of internal power, which is the
+clock pins' 1.345 pJ an edge on every cycle (3 x 2 x 1.345 pJ x 1.067 GHz
+= 8.61 mW), and 0.39 mW of leakage. The fill unit (``u_fill``, 6.11 mW)
+and the intake (``u_intake``, 4.23 mW) hold the memories. The slew and
+timing buffers are mostly the 512-bit fill fan-out and the BVH pass-through.
+The synthesized logic's count includes the four slice instances, so the
+kinds add up to C0's 39,038 placed cells with the memories and slices.
+
+15.2 Enabled cycles and saving
+------------------------------
+
+The saving of a gated clock pin is its free-running internal power,
+2.870 mW, times the share of cycles in which its gate is disabled. The
+memories' Liberty is typical-only and gives every memory the same 1.345 pJ
+an edge, which is far above the specification's per-memory figures for IR
+analysis (1.0 mW for a bank, 0.8 for a queue array, 0.4 for a tag array).
+Sign-off counts those figures as a fixed share beside the Liberty's, and
+gating leaves them as they are. The savings and the goals below rest on
+that Liberty and are estimates: scaled to the specification's figures, the
+slice's saving would be about 7.8 mW. Leakage and switching do not
+change.
+
+The shares in the following table are the enables' time at one in
+sign-off's activity of the sustained workload (the ``tfu_slice-d0`` and
+``tfu_top-d0`` runs of release 1.3), which the patch does not change: every
+enable is registered or decoded from registers, so its time at one is its
+share of cycles. The tag write clocks' enable, the lookup of a parity two
+stages on, has the share of the tag read enable of that parity. The
+patched RTL's own simulation of the workload gives the enabled cycles of
+every port in the E0 run record.
+
+=================================  ====  ==========  ==========  ==========
+Clock pins                         Pins  Enabled     Disabled    Saving, mW
+=================================  ====  ==========  ==========  ==========
+Texel banks 0 to 3, ``clk``        4     22.10%      77.90%      8.943
+Texel banks 4 to 7, ``clk``        4     21.21%      78.79%      9.045
+Queue arrays, ``rclk``             2     41.83%      58.17%      3.339
+Queue arrays, ``wclk``             2     41.83%      58.17%      3.339
+Tag arrays, ``rclk``               2     20.91%      79.09%      4.540
+Tag arrays, ``wclk`` (lookup)      2     20.91%      79.09%      4.540
+Slice                              16                            33.745
+Descriptor memory, ``clk``         1     83.74%      16.26%      0.467
+Staging memories, ``clk``          2     2.97%       97.03%      5.570
+Top                                3                             6.036
+=================================  ====  ==========  ==========  ==========
+
+The tag arrays' own write enables are high in 0.30% and 0.07% of cycles,
+so gating their write clocks by the lookup (Section 15.3) gives up about
+1.2 mW a slice against the exact enable. The descriptor memory is read in
+every cycle that holds a hit, so its gate saves little.
+
+15.3 The gates
+--------------
+
+A memory clock pin loads 25 fF in every memory's Liberty, and the clock
+transition limit is 60 ps. The design's clock-gate wrapper holds ICGx1,
+which gives about 357 ps of transition and 181 ps of delay into that load at
+SS, so the patch has a wrapper of its own, ``tfu_memory_clock_gate``, which
+holds the low-Vt drive-8 gate. The following table gives the candidates into
+25 fF with a 30 ps input transition (sta on the kit's Liberty).
+
+=======================  ==========  ==========  ==========  ==========  ===========
+Cell                     SS delay    SS slew     FF delay    FF slew     Setup (SS)
+=======================  ==========  ==========  ==========  ==========  ===========
+ICGx1_ASAP7_75t_R        181.5 ps    356.7 ps    77.5 ps     149.3 ps    n/a
+ICGx6p67DC_ASAP7_75t_L   37.3 ps     47.6 ps     19.5 ps     22.5 ps     87.1 ps
+ICGx8DC_ASAP7_75t_L      34.7 ps     40.6 ps     18.5 ps     19.3 ps     87.1 ps
+BUFx8_ASAP7_75t_L        46.5 ps     45.5 ps     27.1 ps     23.4 ps
+BUFx16f_ASAP7_75t_L      42.2 ps     48.1 ps     24.8 ps     27.0 ps
+=======================  ==========  ==========  ==========  ==========  ===========
+
+The BUFx16f row is into 50 fF, the load of the register-file leaf that
+clocks both ports. Each gate takes the place of its memory's leaf buffer:
+its clock input is the leaf's input (the memory branch's group net), it is
+placed by the ECO's bounded-displacement legalizer at the leaf's place,
+which the tree builder put beside the memory's clock pins, and it drives
+the pin through the leaf's wire. A register file's leaf is replaced by two
+gates, one for each port. That gives 16 gates a slice and 3 at the top, 67
+in the unit, with 12 leaf buffers removed from a slice and 3 from the top.
+
+Each gate is enabled by its port's access as the memory sees it: the chip
+enable of a single-port memory, and the read or write enable of a register
+file's read or write clock. The tag arrays' write clocks are the exception.
+Their write enable is the miss of the one-cycle tag loop (Section 4.4),
+which reaches the memory pin only 21.1 and 43.7 ps ahead of its 50 ps setup
+at SS in D0's sign-off timing. The gate's latch needs 87 ps ahead of its
+own clock, which comes ahead of the memory pin by the gate's delay, so the miss would
+fail the gating check by about 35 to 58 ps. The tag write clock is
+therefore enabled by the registered lookup of its parity (``s3_lookup_q``
+and ``s3_parity_q``), a superset of the writes, and the memory's own write
+enable still selects them. In the ECO this enable is one NOR2 and one
+inverter on the two registers' inverted outputs.
+
+The test enable of every memory gate is ``scan_en``, as for every clock gate
+of the design (Section 2). In shift mode the memory clocks therefore run as
+in D0, and in capture cycles they are gated as in function.
+
+The following table gives the enables' setup slack at the gate's own enable
+pin, with the gate's setup and clock arrival, estimated before the ECO on
+the D0 and C0 sign-off netlists with the gates put in place of the leaf
+buffers and sign-off's extraction (the gates' own pins and the enable cells
+unextracted).
+
+=================================  =============  ====================
+Gate                               Slack, SS      Enable source
+=================================  =============  ====================
+Queue arrays, read (2)             203.6, 214.7   issue logic
+Queue arrays, write (2)            472.1, 484.0   registered
+Tag arrays, read (2)               455.3, 481.9   registered lookup
+Tag arrays, write (2)              551.5, 556.3   registered lookup
+Texel banks (8)                    481.1-516.6    ``bank_enable_q``
+Top staging memories (2)           35.2, 174.5    fill and read logic
+Top descriptor memory              233.1          register port state
+=================================  =============  ====================
+
+The closest is the lower staging memory's enable at 35.2 ps. The same
+estimate put one tag array's write enable at the memory pin at -0.8 ps,
+because the enable cells load the parity register's output, which also
+feeds the tag loop, and it left the new pins' wire out. The enable cells
+are therefore placed beside the parity register, so that the loop's net
+gains only two pin loads and the long wire lies on the gate's side, which
+has 551 ps of slack, and the ECO's setup repair may resize the register.
+If the routed ECO still misses setup there, the next attempt enables both
+tag write gates from ``s3_lookup_q`` alone, which gives up a further
+2 x 2.870 x 0.209 = 1.20 mW a slice and leaves the parity register
+untouched.
+
+15.4 Clock arrival
+------------------
+
+A gate's delay moves its memory's clock, which takes hold from the
+register-to-memory paths at FF when the pin comes later, and setup from the
+same paths at SS when it comes earlier. Because each gate replaces the leaf
+buffer and is faster into the pin's load than BUFx8 and BUFx16f, the memory
+pins arrive slightly earlier. The estimate of Section 15.3 gives 3 to 7 ps
+earlier at SS and 4 to 6 ps at FF in the slice, and 9 and 6 ps at the top.
+
+Each pin's tolerance is derived from the slack at its memory's pins in the
+base's sign-off timing (D0 for the slice, C0 for the top), measured with
+the base's sign-off extraction. A pin may come later at FF by the worst
+hold slack into its memory less 3 ps, earlier at SS by the worst setup
+slack into it less 5 ps, later at SS by the worst setup slack out of it
+less 5 ps, and earlier at FF by the worst hold slack out of it less 3 ps.
+The following table gives, in ps, each memory's advance on its level's mean
+register arrival as built (late at SS, early at FF), and the windows that
+follow
+(``flow/own_checks/memory_clock_tolerance.tsv``, written by
+``flow/own_checks/memory_clock.py``).
+
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+Memory                Adv. SS     Adv. FF     Earlier SS  Later SS    Earlier FF  Later FF
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+Queue line array      63.3        25.3        250.6       622.3       134.9       18.6
+Queue tap array       65.3        26.7        239.5       584.2       143.9       20.9
+Tag array 0           63.6        25.7        38.0        640.7       130.5       21.7
+Tag array 1           67.8        28.4        15.5        654.0       124.4       11.2
+Bank 0                33.2        3.9         93.7        596.3       164.1       15.7
+Bank 1                33.6        4.2         104.5       628.0       142.5       17.9
+Bank 2                57.8        17.1        81.8        619.3       153.1       10.7
+Bank 3                58.0        17.3        38.9        631.1       143.2       21.6
+Bank 4                48.9        17.0        127.3       626.7       142.7       13.7
+Bank 5                48.2        16.5        102.8       625.3       142.4       12.4
+Bank 6                56.8        22.9        156.8       646.3       125.8       17.7
+Bank 7                55.7        22.1        155.2       640.9       134.5       20.6
+Top staging, high     47.5        21.4        155.2       622.6       119.4       4.9
+Top staging, low      51.2        25.0        64.4        619.5       115.7       8.6
+Top descriptor        69.7        30.4        232.1       653.9       110.2       18.3
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The own check ``check_memory_clock`` measures each memory clock pin of the
+E0 levels at SS and FF with the E0 sign-off extraction and judges its shift
+against the window. It runs with E0's own checks and was seen to fail on a
+copy of the D0 slice's figures with one bank's FF arrival 30 ps later. The
+slice's registers keep D0's tree, so their arrival stays within Section
+14.4, and the flat timing and skew own checks run on the E0 unit.
+
+15.5 Function
+-------------
+
+Gating a memory's clock by its access changes no port's behaviour:
+
+* A single-port memory does nothing in a cycle without chip enable, except
+  that its model drives an unknown output. The design reads a bank's,
+  descriptor memory's or staging memory's output only in the cycle after an
+  enabled read (every memory output is registered before any logic, and its
+  capture is enabled by the read). A gated memory holds its output
+  instead, which is one of the values that the unknown allows.
+* A register file does nothing on a read clock edge without its read
+  enable, and holds its read data. Without its write enable it writes
+  nothing. The gated clocks fire exactly on the enabled edges, and the tag
+  write clock fires on a superset of them.
+
+A register file's read and write clocks now come through two gates from
+the same group net, both ``ICGx8DC`` at the same place, so their arrivals
+differ only by their wires (under 1 ps in the estimate). The queue never
+reads and writes one word on one edge, because an entry is read only
+after the cycle that wrote it. The tag array can read a set in the cycle
+that writes it. The bypass register holds the last two tag updates and
+overrides the tags read for the same parity and set (Section 4.4), so the
+result is right whichever gated clock fires first.
+
+The argument is backed by a bounded proof of each wrapper against its
+patched form, each with its memory model and a behavioural model of the
+gate, from the same inputs and one clock (``make check_memory_gates``).
+It asserts equal read data whenever the frozen model's output is defined,
+equal stored words, and covers a read of the word being written. It is
+seen to fail on a copy whose write gate takes the read enable
+(``make check_memory_gates_reject``). The tag wrapper's proof leaves the
+write clock's enable free, so the patched tag wrapper asserts that every
+write enable falls in a cycle whose write clock is enabled, and a proof of
+the tag stage shows that the assertion holds (the write enable is the miss
+of a lookup of that parity, Section 4.4). The bench, which is locked,
+passes on the patched RTL and on both E0 netlists, and both E0 levels are
+proved equivalent to the patched RTL's synthesis.
+
+15.6 Scan
+---------
+
+The memory clocks run in shift mode, since every gate's test enable is
+``scan_en``. The memories are outside the chains, so shifting clocks them
+with whatever their enables hold, as in D0. The scan shift simulation
+flushes every chain of the E0 netlists, and the shift mode is timed by
+both E0 sign-offs.
+
+15.7 Power figures
+------------------
+
+Sign-off's per-instance table gives each gated memory's internal power. For
+each memory it is compared with 1.345 pJ times its clock pins' enabled
+edges in the workload (two edges a cycle at 1.067 GHz). Leakage and
+switching are left out of the comparison. A difference over 5% is
+explained in the E0 run record.
+
+15.8 Goals
+----------
+
+The goals are set from Sections 15.1 and 15.2, in the following table, and
+stand in ``signoff/tfu_slice_e0.toml`` and ``signoff/tfu_top_e0.toml``.
+
+==============  ===============  ==========  ====================================
+Figure          Level            Goal        Basis
+==============  ===============  ==========  ====================================
+power_mw        tfu_slice-e0     35.10 mW    68.739 - 33.745 + 0.105 (gates)
+power_mw        tfu_top-e0       165.83 mW   31.449 - 6.036 + 0.022 (gates)
+                                             + 4 x 35.099
+cells_moved     tfu_slice-e0     594         2% of 29,712 placed cells
+cells_moved     tfu_top-e0       780         2% of 39,038 placed cells
+ir_drop_pct     tfu_slice-e0     0.955%      Section 13.2, as D0
+die_area_um2    tfu_slice-e0     13,731      the locked outline
+die_area_um2    tfu_top-e0       74,460      C0's
+cell_area_um2   both             recorded
+==============  ===============  ==========  ====================================
+
+The gates' own power is the drive-8 gate's at TT from the kit's Liberty
+(2.3 uW of internal power and 3.4 to 16 uW of switching into the pin's
+25 fF, by its enable), 0.105 mW for a slice's 16 and 0.022 mW for the top's
+3. The removed leaf buffers drew about 0.27 mW a slice and 0.05 mW at the
+top, which the goals do not count. Each memory clock pin's arrival stays in
+its window of Section 15.4, judged by ``check_memory_clock``.
+
+15.9 Fallback
+-------------
+
+If three well-founded ECO attempts miss the limits at the memory paths, a
+new slice layout from the patched RTL with B0's abstract takes the slice
+ECO's place. D0's clock-tree stage detaches the memory clock pins and roots
+one branch on their shared net, which the patched netlist no longer has, so
+the fallback has a memory-branch stage of its own that hangs each gate's
+clock pin on the branch, and the shared stage scripts stay as they are. A
+new layout gets a new register tree, whose mean arrival must stay within
+Section 14.4, judged by the flat timing and skew checks at its clock-tree
+stage and on the final layout. It has a sign-off configuration of its own
+without the move budget and the ``[frozen]`` table, and the arrival windows
+of Section 15.4 are derived again from its clock-tree stage.
