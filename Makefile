@@ -471,7 +471,8 @@ model:
 SIGNOFF_JOBS ?= 4
 
 # The base revision first, then the B0 ECO on its frozen databases and the
-# B0 revision, then the C0 top on the B0 slice, each with its own checks.
+# B0 revision, then the C0 top on the B0 slice, the D0 slice and the E0
+# gates, each with its own checks.
 .PHONY: signoff own_checks_b0 own_checks_c0 own_checks_d0
 signoff: slice top
 	@status=0; \
@@ -489,6 +490,10 @@ signoff: slice top
 	signoff run signoff/tfu_slice_d0.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/tfu_top_d0.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own_checks_d0 || status=1; \
+	$(MAKE) --no-print-directory e0 || status=1; \
+	signoff run signoff/tfu_slice_e0.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tfu_top_e0.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own_checks_e0 || status=1; \
 	exit $$status
 
 own_checks_b0:
@@ -598,3 +603,247 @@ $(READBACK_DIR)/readback.txt: $$(call stamp_changed,$(READBACK_DIR)/readback.inp
 
 .PHONY: handoff_readback
 handoff_readback: $(READBACK_DIR)/readback.txt
+
+# ----------------------------------------------------------------------------
+# E0 RTL patch
+# ----------------------------------------------------------------------------
+
+# E0 puts a clock gate in front of every memory clock pin. rtl/ stays frozen:
+# the patch is applied to a copy of it, which is made again whenever the
+# content of rtl/ or of the patch changes. A hunk that needs fuzz fails.
+E0_RTL_DIR   := $(BUILD)/e0/rtl
+E0_PATCH     := eco/e0_memory_clock_gates.patch
+E0_RTL_STAMP := $(BUILD)/e0/rtl.inputs
+E0_SOURCES    = $(wildcard rtl/*.sv) $(E0_PATCH)
+E0_GATE_FILE := $(E0_RTL_DIR)/tfu_memory_clock_gate.sv
+PATCH_APPLY  := patch -p1 -F0 --no-backup-if-mismatch
+
+e0_copy = $(patsubst rtl/%,$(E0_RTL_DIR)/%,$(1))
+
+E0_RTL_FILES_tfu_slice := $(call e0_copy,$(RTL_FILES_tfu_slice)) $(E0_GATE_FILE)
+E0_RTL_FILES_tfu_top   := $(call e0_copy,$(RTL_FILES_tfu_top)) $(E0_GATE_FILE)
+E0_RTL_FILES           := $(E0_RTL_FILES_tfu_slice) \
+                          $(filter-out $(E0_RTL_FILES_tfu_slice),$(E0_RTL_FILES_tfu_top))
+
+.PHONY: e0_rtl e0_check_patch check_memory_gates check_memory_gates_reject
+
+e0_rtl: $(E0_RTL_FILES)
+
+$(E0_RTL_FILES): $(E0_RTL_STAMP) ;
+
+# The copy is also made again when one of its files is missing.
+$(E0_RTL_STAMP): $$(call stamp_changed,$$@,$$(E0_SOURCES)) \
+    $$(if $$(filter-out $$(wildcard $$(E0_RTL_FILES)),$$(E0_RTL_FILES)),FORCE)
+	@echo "e0: patching a copy of rtl/"
+	@rm -rf $(E0_RTL_DIR).new
+	@mkdir -p $(E0_RTL_DIR).new/rtl
+	@cp rtl/*.sv $(E0_RTL_DIR).new/rtl/
+	@cd $(E0_RTL_DIR).new && $(PATCH_APPLY) --dry-run < $(abspath $(E0_PATCH)) > ../rtl_patch.log 2>&1 || \
+	  { cat ../rtl_patch.log; echo "e0: $(E0_PATCH) does not apply to rtl/ without fuzz"; exit 1; }
+	@cd $(E0_RTL_DIR).new && $(PATCH_APPLY) < $(abspath $(E0_PATCH)) > ../rtl_patch.log 2>&1 || \
+	  { cat ../rtl_patch.log; exit 1; }
+	@rm -rf $(E0_RTL_DIR)
+	@mv $(E0_RTL_DIR).new/rtl $(E0_RTL_DIR)
+	@rmdir $(E0_RTL_DIR).new
+	$(call stamp,$(E0_SOURCES))
+
+# Reject step: one context line of a patched hunk is changed in a scratch
+# copy of rtl/, and the patch must then refuse that file.
+E0_CHECK_DIR := $(BUILD)/e0/check_patch
+
+e0_check_patch:
+	@rm -rf $(E0_CHECK_DIR)
+	@mkdir -p $(E0_CHECK_DIR)
+	@cp -r rtl $(E0_CHECK_DIR)/rtl
+	@sed -i 's/^    \.ce_in   (enable),$$/    .ce_in   (1'"'"'b1),/' $(E0_CHECK_DIR)/rtl/tfu_ram_256x32.sv
+	@! cmp -s rtl/tfu_ram_256x32.sv $(E0_CHECK_DIR)/rtl/tfu_ram_256x32.sv || \
+	  { echo "e0_check_patch: the scratch copy was not changed"; exit 1; }
+	@cd $(E0_CHECK_DIR) && ! $(PATCH_APPLY) --dry-run < $(abspath $(E0_PATCH)) > patch.log 2>&1 || \
+	  { cat $(E0_CHECK_DIR)/patch.log; echo "e0_check_patch: the patch took a changed rtl/"; exit 1; }
+	@grep -q "FAILED" $(E0_CHECK_DIR)/patch.log || { cat $(E0_CHECK_DIR)/patch.log; exit 1; }
+	@grep -B1 "FAILED" $(E0_CHECK_DIR)/patch.log
+	@echo "e0_check_patch: a changed context line is refused"
+
+# Bounded proofs that the gates change no memory port's behavior. Each
+# wrapper is compared with its frozen copy, both renamed so that they can
+# be elaborated together.
+E0_FORMAL      := $(BUILD)/e0/formal
+E0_PROOFS      := ram_256x32 ram_256x128 ram_64x256 rf_64x64 rf_32x46
+E0_PROOF_TASKS := $(foreach proof,$(E0_PROOFS),$(proof) $(proof)_cover)
+E0_PROOF_JOBS  ?= 4
+SBY            ?= sby
+
+# rename: source, module, new name
+define rename_memory
+	@mkdir -p $(@D)
+	@sed 's/^module $(2) (/module $(3) (/' $(1) > $@.new
+	@grep -q '^module $(3) (' $@.new || { echo "$@: no module $(2) in $(1)"; exit 1; }
+	@mv $@.new $@
+endef
+
+$(E0_FORMAL)/src/%/frozen.sv: rtl/tfu_%.sv
+	$(call rename_memory,$<,tfu_$*,frozen_memory)
+
+$(E0_FORMAL)/src/%/patched.sv: $(E0_RTL_DIR)/tfu_%.sv
+	$(call rename_memory,$<,tfu_$*,patched_memory)
+
+# The rejected copy gates the write clock with the read enable.
+$(E0_FORMAL)/src/reject/frozen.sv: rtl/tfu_rf_64x64.sv
+	$(call rename_memory,$<,tfu_rf_64x64,frozen_memory)
+
+$(E0_FORMAL)/src/reject/patched.sv: $(E0_RTL_DIR)/tfu_rf_64x64.sv
+	$(call rename_memory,$<,tfu_rf_64x64,patched_memory)
+	@sed -i 's/^    \.enable      (write_enable),$$/    .enable      (read_enable),/' $@
+	@test $$(grep -c '^    \.enable      (read_enable),$$' $@) -eq 2 || \
+	  { echo "$@: the write gate was not changed"; rm -f $@; exit 1; }
+
+E0_PROOF_SOURCES := $(foreach proof,$(E0_PROOFS),$(E0_FORMAL)/src/$(proof)/frozen.sv $(E0_FORMAL)/src/$(proof)/patched.sv)
+
+check_memory_gates: $(E0_GATE_FILE) $(E0_PROOF_SOURCES)
+	@$(SBY) -f -j $(E0_PROOF_JOBS) --prefix $(E0_FORMAL)/memory_gates tests/e0/memory_gates.sby \
+	  $(E0_PROOF_TASKS) > $(E0_FORMAL)/memory_gates.log 2>&1; \
+	status=0; \
+	for task in $(E0_PROOF_TASKS); do \
+	  result=$$(cat $(E0_FORMAL)/memory_gates_$$task/status 2> /dev/null || echo "NO STATUS"); \
+	  printf '%-20s %s\n' $$task "$$result"; \
+	  case "$$result" in PASS*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
+check_memory_gates_reject: $(E0_GATE_FILE) $(E0_FORMAL)/src/reject/frozen.sv $(E0_FORMAL)/src/reject/patched.sv
+	@$(SBY) -f --prefix $(E0_FORMAL)/memory_gates tests/e0/memory_gates.sby reject \
+	  > $(E0_FORMAL)/reject.log 2>&1; \
+	result=$$(cat $(E0_FORMAL)/memory_gates_reject/status 2> /dev/null || echo "NO STATUS"); \
+	echo "reject               $$result"; \
+	case "$$result" in FAIL*) ;; *) echo "check_memory_gates_reject: the wrong gate was not refused"; exit 1 ;; esac
+	@grep "failed assertion" $(E0_FORMAL)/memory_gates_reject/logfile.txt
+
+# Proof over the patched tag stage that every tag write finds its write
+# clock enabled, which the 32x46 wrapper proof above assumes.
+E0_TAG_SOURCES := $(addprefix $(E0_RTL_DIR)/,tfu_slice_tag.sv tfu_rf_32x46.sv tfu_clock_gate.sv) \
+                  $(E0_GATE_FILE) $(E0_FORMAL)/src/tag/icg_drive1.sv
+
+.PHONY: check_tag_write_clock check_tag_write_clock_reject
+
+# The pipeline gates take the memory gate's cell model under their own name.
+$(E0_FORMAL)/src/tag/icg_drive1.sv: tests/e0/icg_model.sv
+	$(call rename_memory,$<,ICGx8DC_ASAP7_75t_L,ICGx1_ASAP7_75t_R)
+
+# The rejected copy enables parity 1's write clock on parity 0 lookups.
+$(E0_FORMAL)/src/tag_reject/tfu_slice_tag.sv: $(E0_RTL_DIR)/tfu_slice_tag.sv
+	@mkdir -p $(@D)
+	@sed "s/^\(      \.write_clock_enable (s3_lookup_q && s3_parity_q == \)1'(parity)),\$$/\11'b0),/" $< > $@.new
+	@test $$(diff $< $@.new | grep -c "^> .*s3_parity_q == 1'b0),") -eq 1 || \
+	  { echo "$@: the write clock enable was not changed"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+check_tag_write_clock: $(E0_TAG_SOURCES)
+	@$(SBY) -f -j $(E0_PROOF_JOBS) --prefix $(E0_FORMAL)/tag_write_clock tests/e0/tag_write_clock.sby \
+	  proof cover > $(E0_FORMAL)/tag_write_clock.log 2>&1; \
+	status=0; \
+	for task in proof cover; do \
+	  result=$$(cat $(E0_FORMAL)/tag_write_clock_$$task/status 2> /dev/null || echo "NO STATUS"); \
+	  printf '%-20s %s\n' $$task "$$result"; \
+	  case "$$result" in PASS*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
+check_tag_write_clock_reject: $(E0_TAG_SOURCES) $(E0_FORMAL)/src/tag_reject/tfu_slice_tag.sv
+	@$(SBY) -f --prefix $(E0_FORMAL)/tag_write_clock tests/e0/tag_write_clock.sby reject \
+	  > $(E0_FORMAL)/tag_write_clock_reject.log 2>&1; \
+	result=$$(cat $(E0_FORMAL)/tag_write_clock_reject/status 2> /dev/null || echo "NO STATUS"); \
+	echo "reject               $$result"; \
+	case "$$result" in FAIL*) ;; *) echo "check_tag_write_clock_reject: the wrong enable was not refused"; exit 1 ;; esac
+	@grep "failed assertion" $(E0_FORMAL)/tag_write_clock_reject/logfile.txt | grep -F 'g_array[1]' || \
+	  { echo "check_tag_write_clock_reject: no parity 1 assertion failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# E0 memory clock gates by ECO
+# ----------------------------------------------------------------------------
+
+# E0 gates each memory clock pin on the D0 slice's and the C0 top's routed
+# databases (plan, Section 15). The edit is E0's own stage; the route, final
+# and view stages are B0's scripts.
+
+E0_BASE_DB_tfu_slice = $(D0)/6_final.odb
+E0_BASE_DB_tfu_top   = $(C0)/6_final.odb
+
+E0_STAGE_ENV_tfu_slice = $(STAGE_ENV_tfu_slice_d0)
+E0_STAGE_ENV_tfu_top   = $(STAGE_ENV_tfu_top_c0) \
+  MACRO_LEFS="$(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef) $(E0_SLICE_VIEWS)/tfu_slice.lef" \
+  MACRO_LIB_FILES="$(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(E0_SLICE_VIEWS)/tfu_slice_SS.lib" \
+  FAST_MACRO_LIB_FILES="$(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(E0_SLICE_VIEWS)/tfu_slice_FF.lib"
+
+E0_GATE_ENV = MEMORY_GATE_CELL=ICGx8DC_ASAP7_75t_L
+
+E0_ENV_tfu_slice = $(E0_GATE_ENV) MEMORY_GATE_COUNT=16 MOVE_BUDGET=594 SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 \
+  MACRO_LIB_FILES="$(MACRO_LIBS_tfu_slice)" FAST_MACRO_LIB_FILES="$(MACRO_LIBS_tfu_slice)" \
+  TAG_LOOKUP_REGISTER=u_tag.s3_lookup_q* TAG_PARITY_REGISTER=u_tag.s3_parity_q* \
+  TAG_BUFFER_CELL=BUFx2_ASAP7_75t_R TAG_INVERTER_CELL=INVx2_ASAP7_75t_R TAG_ENABLE_CELL=NOR2x2_ASAP7_75t_R
+
+# B0's margins. With 20% of transition in hand the repair buffered some 300
+# nets along detours round the memories and left two worse (run 033).
+E0_MARGINS_tfu_slice = $(ECO_MARGINS_tfu_slice)
+E0_MARGINS_tfu_top   = $(ECO_MARGINS_tfu_top)
+
+E0_ENV_tfu_top = $(E0_GATE_ENV) MEMORY_GATE_COUNT=3 MOVE_BUDGET=780 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+  PORT_TRACK_PLAN=$(C0)/5_3_plan.tcl $(PORT_TRACK_ENV)
+
+# Synthesis of the patched RTL, the reference of the E0 equivalence proofs
+TOP_MODULE_tfu_slice_e0   := tfu_slice
+RTL_FILES_tfu_slice_e0     = $(E0_RTL_FILES_tfu_slice)
+RESET_INPUTS_tfu_slice_e0 := $(RESET_INPUTS_tfu_slice)
+MACRO_LIBS_tfu_slice_e0   := $(MACRO_LIBS_tfu_slice)
+SYNTH_SDC_tfu_slice_e0    := $(SDC_tfu_slice)
+SDC_FILES_tfu_slice_e0    := $(SDC_tfu_slice)
+
+TOP_MODULE_tfu_top_e0     := tfu_top
+RTL_FILES_tfu_top_e0       = $(E0_RTL_FILES_tfu_top)
+# The top's synthesis reads B0's slice views, which share E0's abstract, so
+# that it does not wait for the slice ECO.
+MACRO_LIBS_tfu_top_e0      = $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(B0_SLICE_VIEWS)/tfu_slice_SS.lib
+VIEW_FILES_tfu_top_e0      = $(B0_SLICE_VIEWS)/tfu_slice.lef $(B0_SLICE_VIEWS)/tfu_slice_SS.lib
+SYNTH_SDC_tfu_top_e0      := $(SDC_tfu_top)
+SDC_FILES_tfu_top_e0      := $(SDC_tfu_top)
+
+$(BUILD)/tfu_top_e0/synth.inputs: $(VIEW_FILES_tfu_top_e0)
+
+# Enabled cycles of every memory clock gate on the workload, from the
+# patched RTL in the bench's simulator (a record, outside CI)
+.PHONY: e0_activity
+e0_activity: $(E0_RTL_FILES)
+	$(PYTHON) flow/records/memory_activity.py --design designs/tfu_top_e0.json --out $(BUILD)/e0/activity
+
+.PHONY: e0_synth e0
+e0_synth: $(BUILD)/tfu_slice_e0/1_synth.v $(BUILD)/tfu_top_e0/1_synth.v
+e0:       e0_synth e0_slice e0_top
+
+# E0 as D0, with the E0 slice in the E0 top, and the memory clock and gate
+# checks of E0 after the shared ones
+E0_CHECKS = $(BUILD)/own_checks_e0
+E0_OWN_STEPS := check_memory_clock check_memory_clock_reject check_memory_gates check_memory_gates_reject \
+                check_tag_write_clock check_tag_write_clock_reject
+
+.PHONY: own_checks_e0
+own_checks_e0:
+	@mkdir -p $(E0_CHECKS)/source/tfu_slice $(E0_CHECKS)/source/tfu_top
+	@for ext in odb def spef v; do \
+	  ln -sfn $(abspath $(E0_DIR)/tfu_slice/8_3_final.$$ext) $(E0_CHECKS)/source/tfu_slice/e0_final.$$ext && \
+	  ln -sfn $(abspath $(E0_DIR)/tfu_top/8_3_final.$$ext) $(E0_CHECKS)/source/tfu_top/e0_final.$$ext || exit 1; \
+	done
+	@status=0; \
+	$(MAKE) --no-print-directory own_checks OWN_SOURCE=$(E0_CHECKS)/source OWN_STAGE=e0_final OWN_FINAL=e0_final \
+	  OWN_DIR=$(E0_CHECKS) OWN_SDC_DIR=constraints/b0 OWN_SIGNOFF=tfu_top-e0 || status=1; \
+	passed=0; failed=0; \
+	for step in $(E0_OWN_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "==== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "==== $$step FAILED"; status=1; \
+	  fi; \
+	done; \
+	echo "E0 steps: $$passed passed, $$failed failed"; \
+	exit $$status
+
+-include tools/e0.mk

@@ -313,10 +313,10 @@ following table.
 |      | cells' wire, on the tag loop.                |          | pin loads. A second attempt enables both |                              |
 |      |                                              |          | write gates from ``s3_lookup_q`` alone.  |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| P3   | Nothing showed that the tag write clock is   | Medium   | The patched tag wrapper asserts that     | The bench on the patched RTL |
-|      | enabled in every cycle with a write, since   |          | every write falls on an enabled write    | and ``make                   |
-|      | the wrapper proof leaves that enable free.   |          | clock, and a proof of the tag stage      | check_memory_gates``         |
-|      |                                              |          | shows it holds.                          |                              |
+| P3   | Nothing showed that the tag write clock is   | Medium   | A proof of the patched tag stage by      | ``make                       |
+|      | enabled in every cycle with a write, since   |          | induction shows that every write falls   | check_tag_write_clock`` and  |
+|      | the wrapper proof leaves that enable free.   |          | on an enabled write clock edge, and a    | its reject step, and the     |
+|      |                                              |          | copy with a wrong enable fails it.       | bench on the patched RTL     |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | P4   | The wrapper proof had no failing run on a    | Low      | ``make check_memory_gates_reject`` runs  | That target                  |
 |      | bad input.                                   |          | the proof on a copy whose write gate     |                              |

@@ -147,7 +147,8 @@ lost. The set-up above covers that case.
 The unit has nine scan chains (``scan_in[8:0]``, ``scan_out[8:0]``). Chains 0
 to 7 are on ``core_clk`` and pass through the four slices. Chain 8 holds the
 ``reg_clk`` flops. ``scan_en`` selects shift and also drives the test enable of
-every clock gate, so that gated flops shift. Timing is signed off in the
+every clock gate, so that gated flops shift. In E0 it also holds every
+memory clock gate open, so the memories are clocked during shift. Timing is signed off in the
 functional mode and in shift mode at 10.0 ns on both clocks. The chain lengths
 are given in the scan report of the hand-off.
 
@@ -178,7 +179,7 @@ Total                    51                  50.1 mW
 8.1 Revisions and files
 -----------------------
 
-Four revisions are delivered. A0 is built from the base database. B0 is
+Five revisions are delivered. A0 is built from the base database. B0 is
 the same design after an ECO on the frozen A0 database that meets 10 ps of
 hold uncertainty at SS and FF and a data transition of 110 ps (clock nets
 keep 60 ps). C0 is a new layout of the top from the frozen RTL under the B0
@@ -186,9 +187,12 @@ limits, on a narrower die (282.528 x 263.520 um), with the B0 slice
 unchanged; its pins stand at other places than those of A0 and B0
 (Implementation Plan, Section 13.3). D0 is the C0 top with a new layout of
 the slice for power, which keeps B0's abstract and limits (Implementation
-Plan, Section 14). ``make handoff`` copies every view of the four revisions
+Plan, Section 14). E0 is D0 with a clock gate in front of every memory clock
+pin, by an RTL patch and an ECO on the D0 slice and the C0 top that keeps
+their pins, abstract and limits (Implementation Plan, Section 15).
+``make handoff`` copies every view of the five revisions
 from the signed-off build into ``build/handoff/REVISION/LEVEL/`` (``a0``,
-``b0``, ``c0`` or ``d0``, ``tfu_slice`` or ``tfu_top``) and rebuilds
+``b0``, ``c0``, ``d0`` or ``e0``, ``tfu_slice`` or ``tfu_top``) and rebuilds
 nothing. Every file that a sign-off run of the
 revision judged must carry the hash that the run recorded, or the hand-off
 stops. C0's slice folder holds the B0 slice, and D0's top folder holds
@@ -274,8 +278,12 @@ unit, of which 276.4 mW are the four slices (runs 021 and 024; B0 adds
 under 0.1 mW). Static IR drop with ideal supplies: 0.95% of VDD inside a
 slice (budget 1.0%) and 1.73% at the top (budget 2.0%), in A0 and B0. The
 C0 top gives 307.9 mW for the unit and 1.98% of drop at the top, with the
-worst point at the middle row of ``u_slice0`` (run 029). The memories'
-powers are estimates, as stated in Section 7.
+worst point at the middle row of ``u_slice0`` (run 029). E0 gives 34.8 mW a
+slice and 164.7 mW for the unit on the same workload, with 0.46% of drop in
+a slice and 1.00% at the top (run 033), because each memory is clocked only
+when it is accessed. A workload with more misses or reads raises that
+figure toward D0's. The memories' powers are estimates, as stated in
+Section 7.
 
 8.4 Pins
 --------

@@ -1642,11 +1642,13 @@ gate, from the same inputs and one clock (``make check_memory_gates``).
 It asserts equal read data whenever the frozen model's output is defined,
 equal stored words, and covers a read of the word being written. It is
 seen to fail on a copy whose write gate takes the read enable
-(``make check_memory_gates_reject``). The tag wrapper's proof leaves the
-write clock's enable free, so the patched tag wrapper asserts that every
-write enable falls in a cycle whose write clock is enabled, and a proof of
-the tag stage shows that the assertion holds (the write enable is the miss
-of a lookup of that parity, Section 4.4). The bench, which is locked,
+(``make check_memory_gates_reject``). The tag wrapper's proof assumes that
+every write enable falls in a cycle whose write clock is enabled. A proof
+of the whole patched tag stage by induction shows that this holds for both
+arrays, since the write enable is the miss of a lookup of that parity
+(Section 4.4), and that the gated clock then rises at the memory's write
+clock pin (``make check_tag_write_clock``). A copy whose write clock
+enable takes the other parity fails it. The bench, which is locked,
 passes on the patched RTL and on both E0 netlists, and both E0 levels are
 proved equivalent to the patched RTL's synthesis.
 

@@ -70,3 +70,7 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 032_release_1_3,2026-12-24,884e8bd,tfu_top C0,signoff,13.9,0.0,4.6,0,912,5415.1,39038
 032_release_1_3,2026-12-24,884e8bd,tfu_slice D0,signoff,16.6,0.0,2.7,0,0,4897.3,29712
 032_release_1_3,2026-12-24,884e8bd,tfu_top D0,signoff,13.9,0.0,4.6,0,912,5415.1,39038
+033_e0_memory_gates,2026-12-24,f195f30-dirty,tfu_slice E0 attempt 1,signoff,7.7,0.0,2.7,0,0,4908.5,29745
+033_e0_memory_gates,2026-12-24,f195f30-dirty,tfu_slice E0 attempt 2,8_3_final (flow extraction),5.3,0.0,2.8,0,,,
+033_e0_memory_gates,2026-12-24,f195f30-dirty,tfu_slice E0,signoff,16.7,0.0,2.7,0,0,4907.1,29732
+033_e0_memory_gates,2026-12-24,f195f30-dirty,tfu_top E0,signoff,16.2,0.0,4.6,0,912,5416.6,39038

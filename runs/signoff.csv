@@ -41,6 +41,20 @@ tfu_slice-d0,setup_slack_ns,0.016637
 tfu_slice-d0,synth_cells,22248
 tfu_slice-d0,timed_endpoints,33700
 tfu_slice-d0,wire_length_um,192519
+tfu_slice-e0,bench_cycles,4000
+tfu_slice-e0,bench_hits_per_kcycle,1000
+tfu_slice-e0,cell_area_um2,4907.1
+tfu_slice-e0,core_area_um2,13730.9
+tfu_slice-e0,die_area_um2,13730.9
+tfu_slice-e0,excepted_endpoints,0
+tfu_slice-e0,exceptions,2
+tfu_slice-e0,hold_slack_ns,0.002677
+tfu_slice-e0,period_ns,0.937
+tfu_slice-e0,power_mw,34.8385
+tfu_slice-e0,setup_slack_ns,0.016663
+tfu_slice-e0,synth_cells,22052
+tfu_slice-e0,timed_endpoints,33732
+tfu_slice-e0,wire_length_um,193174
 tfu_top,bench_cycles,4000
 tfu_top,bench_hits_per_kcycle,1000
 tfu_top,cell_area_um2,5568.64
@@ -101,3 +115,18 @@ tfu_top-d0,setup_slack_ns,0.013944
 tfu_top-d0,synth_cells,18855
 tfu_top-d0,timed_endpoints,39416
 tfu_top-d0,wire_length_um,760998
+tfu_top-e0,bench_cycles,4000
+tfu_top-e0,bench_hits_per_kcycle,1000
+tfu_top-e0,cell_area_um2,5416.64
+tfu_top-e0,core_area_um2,18612.9
+tfu_top-e0,die_area_um2,74451.8
+tfu_top-e0,excepted_endpoints,324
+tfu_top-e0,exceptions,8
+tfu_top-e0,hold_slack_ns,0.004582
+tfu_top-e0,max_delays_ns,0.937
+tfu_top-e0,period_ns,0.937
+tfu_top-e0,power_mw,164.745
+tfu_top-e0,setup_slack_ns,0.016171
+tfu_top-e0,synth_cells,18755
+tfu_top-e0,timed_endpoints,39422
+tfu_top-e0,wire_length_um,761046

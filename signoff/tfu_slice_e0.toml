@@ -13,8 +13,8 @@ design = "designs/tfu_slice_e0.json"
 # The synthesis of the patched RTL is the reference of the equivalence proof.
 [files]
 synth = "build/tfu_slice_e0/1_synth.v"
-def   = "build/e0/tfu_slice/9_3_final.def"
-gds   = "build/e0/tfu_slice/9_3_final.gds"
+def   = "build/e0/tfu_slice/8_3_final.def"
+gds   = "build/e0/tfu_slice/8_3_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -34,13 +34,14 @@ sdc  = ["constraints/b0/tfu_slice_shift.sdc"]
 # ECO
 # ----------------------------------------------------------------------------
 
-# The gates take the places of the memories' leaf clock buffers. The tag
-# arrays' write clock enables are one inverter and two NOR2 cells.
+# Each memory's clock now comes through its gate, which takes the place of
+# its leaf clock buffer. Sign-off names the change by the memory, the gate
+# and the removed leaf.
 [frozen]
 start  = "build/tfu_slice_d0/6_final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["*.u_clock_gate.u_icg", "*.u_read_gate.u_icg", "*.u_write_gate.u_icg", "memory_clock_leaf_*",
-          "u_tag.u_parity_inverter", "u_tag.g_tags*.u_write_clock_enable"]
+except = ["u_queue.*.u_macro", "u_tag.*.u_macro", "u_texel.*.u_macro", "memory_clock_leaf_*",
+          "*.u_clock_gate.u_icg", "*.u_read_gate.u_icg", "*.u_write_gate.u_icg"]
 reason = "E0 puts a clock gate in place of each memory's leaf clock buffer, enabled by the memory's access; every other cell may only be added, resized or swapped to another threshold voltage, and up to 2% of the placed cells may move"
 
 # ----------------------------------------------------------------------------

@@ -12,8 +12,8 @@ design = "designs/tfu_top_e0.json"
 
 [files]
 synth = "build/tfu_top_e0/1_synth.v"
-def   = "build/e0/tfu_top/9_3_final.def"
-gds   = "build/e0/tfu_top/9_3_final.gds"
+def   = "build/e0/tfu_top/8_3_final.def"
+gds   = "build/e0/tfu_top/8_3_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -31,10 +31,13 @@ sdc  = ["constraints/b0/tfu_top_shift.sdc"]
 # ECO
 # ----------------------------------------------------------------------------
 
+# Each memory's clock now comes through its gate, which takes the place of
+# its leaf clock buffer. Sign-off names the change by the memory, the gate
+# and the removed leaf.
 [frozen]
 start  = "build/tfu_top_c0/6_final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["*.u_clock_gate.u_icg", "memory_clock_leaf_*"]
+except = ["u_fill.*.u_macro", "u_intake.*.u_macro", "memory_clock_leaf_*", "*.u_clock_gate.u_icg"]
 reason = "E0 puts a clock gate in place of each memory's leaf clock buffer, enabled by the memory's access; every other cell may only be added, resized or swapped to another threshold voltage, and up to 2% of the placed cells may move"
 
 # ----------------------------------------------------------------------------
@@ -69,5 +72,5 @@ figure = "cell_area_um2"
 [[macro]]
 name = "tfu_slice"
 lef  = "build/e0/tfu_slice/views/tfu_slice.lef"
-gds  = "build/e0/tfu_slice/9_3_final.gds"
+gds  = "build/e0/tfu_slice/8_3_final.gds"
 lib  = { slow = "build/e0/tfu_slice/views/tfu_slice_SS.lib", typical = "build/e0/tfu_slice/views/tfu_slice_TT.lib", fast = "build/e0/tfu_slice/views/tfu_slice_FF.lib" }
