@@ -315,4 +315,120 @@ nested_moved: SHELL := /bin/bash
 nested_moved:
 	$(call nested_run,$(NESTED_DIR)/moved.txt,$(NESTED_DIR)/moved.rpt)
 
+# ----------------------------------------------------------------------------
+# Memory clock arrival
+# ----------------------------------------------------------------------------
+
+# Each memory clock pin's arrival at SS and FF, read from a routed layout
+# with its sign-off run's parasitics in func mode. E0 is judged against D0
+# (slice) and C0 (top) within a tolerance drawn from their slacks, which is
+# committed beside its generator.
+MEMORY_CLOCK_DIR        = $(BUILD)/own_checks_e0/memory_clock
+MEMORY_CLOCK_TOLERANCE := $(OWN_SCRIPTS)/memory_clock_tolerance.tsv
+MEMORY_CLOCK_LAYOUTS   := d0_slice c0_top e0_slice e0_top
+
+MEMORY_CLOCK_PINS_tfu_slice := 16
+MEMORY_CLOCK_PINS_tfu_top   := 3
+MEMORY_SDC_FILES_tfu_slice  := constraints/b0/tfu_slice.sdc constraints/tfu_slice.sdc
+MEMORY_SDC_FILES_tfu_top    := constraints/b0/tfu_top.sdc constraints/tfu_top.sdc constraints/tfu_top_crossings.sdc
+
+# Layouts by level, DEF, sign-off run and, at the top, slice views
+MEMORY_LEVEL_d0_slice := tfu_slice
+MEMORY_DEF_d0_slice    = $(BUILD)/tfu_slice_d0/6_final.def
+MEMORY_RUN_d0_slice   := tfu_slice-d0
+
+MEMORY_LEVEL_c0_top   := tfu_top
+MEMORY_DEF_c0_top      = $(BUILD)/tfu_top_c0/6_final.def
+MEMORY_RUN_c0_top     := tfu_top-c0
+MEMORY_VIEWS_c0_top    = $(B0_SLICE_VIEWS)
+
+MEMORY_LEVEL_e0_slice := tfu_slice
+MEMORY_DEF_e0_slice    = $(BUILD)/e0/tfu_slice/8_3_final.def
+MEMORY_RUN_e0_slice   := tfu_slice-e0
+
+MEMORY_LEVEL_e0_top   := tfu_top
+MEMORY_DEF_e0_top      = $(BUILD)/e0/tfu_top/8_3_final.def
+MEMORY_RUN_e0_top     := tfu_top-e0
+MEMORY_VIEWS_e0_top    = $(BUILD)/e0/tfu_slice/views
+
+# Layout, corner
+memory_lefs     = $(TECH_LEF) $(CELL_LEFS) $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LEFS_$(MEMORY_LEVEL_$(1)))) \
+                  $(addsuffix /tfu_slice.lef,$(MEMORY_VIEWS_$(1)))
+memory_libs     = $(LIBS_$(2)) $(filter-out $(SLICE_VIEWS)/%,$(MACRO_LIBS_$(MEMORY_LEVEL_$(1)))) \
+                  $(addsuffix /tfu_slice_$(2).lib,$(MEMORY_VIEWS_$(1)))
+memory_spef     = $(BUILD)/signoff/$(MEMORY_RUN_$(1))/parasitics/$(2).spef
+memory_inputs   = $(OWN_SCRIPTS)/memory_clock.tcl $(MEMORY_DEF_$(1)) $(call memory_spef,$(1),$(2)) \
+                  $(MEMORY_SDC_FILES_$(MEMORY_LEVEL_$(1))) $(addsuffix /tfu_slice.lef,$(MEMORY_VIEWS_$(1))) \
+                  $(addsuffix /tfu_slice_$(2).lib,$(MEMORY_VIEWS_$(1)))
+memory_settings = $(call memory_lefs,$(1)) $(call memory_libs,$(1),$(2)) $(MEMORY_RUN_$(1))
+memory_files    = $(MEMORY_CLOCK_DIR)/$(1)_SS.tsv $(MEMORY_CLOCK_DIR)/$(1)_FF.tsv
+
+# Stem LAYOUT_CORNER
+memory_corner   = $(lastword $(subst _, ,$(1)))
+memory_layout   = $(patsubst %_$(call memory_corner,$(1)),%,$(1))
+
+# memory_measure: layout, corner. The layouts are no prerequisites, so that
+# naming one never lets make run the layout flow. Each measurement is made
+# again when the content of a file that it reads changes.
+define memory_measure
+	@mkdir -p $(MEMORY_CLOCK_DIR)
+	@echo "memory clock $(1) $(2)"
+	@LEF_FILES="$(call memory_lefs,$(1))" LIB_FILES="$(call memory_libs,$(1),$(2))" \
+	DEF_FILE=$(MEMORY_DEF_$(1)) SPEF_FILE=$(call memory_spef,$(1),$(2)) \
+	SDC_FILE=$(firstword $(MEMORY_SDC_FILES_$(MEMORY_LEVEL_$(1)))) CORNER=$(2) CLOCK_NAME=core_clk \
+	CLOCK_PINS=$(MEMORY_CLOCK_PINS_$(MEMORY_LEVEL_$(1))) RUN_NAME=$(MEMORY_RUN_$(1)) OUT_FILE=$@ \
+	$(PNR_EXE) -exit -no_splash -threads $(OWN_THREADS) $(OWN_SCRIPTS)/memory_clock.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -n 20 $(@:.tsv=.log); exit 1; }
+	$(call record,$@.inputs,$(call memory_inputs,$(1),$(2)),$(call memory_settings,$(1),$(2)))
+endef
+
+MEMORY_CLOCK_FILES := $(foreach layout,$(MEMORY_CLOCK_LAYOUTS),$(call memory_files,$(layout)))
+
+$(MEMORY_CLOCK_FILES): $(MEMORY_CLOCK_DIR)/%.tsv: \
+    $$(call record_changed,$$@.inputs,$$(call memory_inputs,$$(call memory_layout,$$*),$$(call memory_corner,$$*)),$$(call memory_settings,$$(call memory_layout,$$*),$$(call memory_corner,$$*)))
+	$(call memory_measure,$(call memory_layout,$*),$(call memory_corner,$*))
+
+.PHONY: $(addprefix memory_clock_,$(MEMORY_CLOCK_LAYOUTS)) memory_clock_tolerance \
+        check_memory_clock check_memory_clock_reject
+
+memory_clock_d0_slice: $(call memory_files,d0_slice)
+memory_clock_c0_top:   $(call memory_files,c0_top)
+memory_clock_e0_slice: $(call memory_files,e0_slice)
+memory_clock_e0_top:   $(call memory_files,e0_top)
+
+# The tolerance is derived again from D0 and C0 and must equal the
+# committed table.
+memory_clock_tolerance: $(call memory_files,d0_slice) $(call memory_files,c0_top)
+	$(PYTHON) $(OWN_SCRIPTS)/memory_clock.py tolerance --slice-base $(call memory_files,d0_slice) \
+	  --top-base $(call memory_files,c0_top) --out $(MEMORY_CLOCK_DIR)/tolerance.tsv
+	diff $(MEMORY_CLOCK_TOLERANCE) $(MEMORY_CLOCK_DIR)/tolerance.tsv
+
+# memory_judge: base layout, revision layout, report
+define memory_judge
+	$(PYTHON) $(OWN_SCRIPTS)/memory_clock.py judge --tolerance $(MEMORY_CLOCK_TOLERANCE) \
+	  --base $(call memory_files,$(1)) --revision $(call memory_files,$(2)) | tee $(3); \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+# Both levels are judged, so that a slice failure does not hide the top's.
+check_memory_clock: SHELL := /bin/bash
+check_memory_clock: $(foreach layout,$(MEMORY_CLOCK_LAYOUTS),$(call memory_files,$(layout)))
+	@status=0; \
+	{ $(call memory_judge,d0_slice,e0_slice,$(MEMORY_CLOCK_DIR)/e0_slice.rpt); } || status=1; \
+	{ $(call memory_judge,c0_top,e0_top,$(MEMORY_CLOCK_DIR)/e0_top.rpt); } || status=1; \
+	exit $$status
+
+# A copy of the D0 slice in which bank 0's clock arrives 30 ps later at FF,
+# more than its hold into the memory allows, must fail that pin.
+MEMORY_LATE_PIN := u_texel.g_bank[0].u_bank.u_macro/clk
+
+check_memory_clock_reject: $(call memory_files,d0_slice)
+	awk -F '\t' -v OFS='\t' -v pin='$(MEMORY_LATE_PIN)' \
+	  '$$4 == pin { $$6 = sprintf("%.2f", $$6 + 30); changed++ } 1; END { exit (changed != 1) }' \
+	  $(MEMORY_CLOCK_DIR)/d0_slice_FF.tsv > $(MEMORY_CLOCK_DIR)/late_bank_FF.tsv
+	! $(PYTHON) $(OWN_SCRIPTS)/memory_clock.py judge --tolerance $(MEMORY_CLOCK_TOLERANCE) \
+	  --base $(call memory_files,d0_slice) \
+	  --revision $(MEMORY_CLOCK_DIR)/d0_slice_SS.tsv $(MEMORY_CLOCK_DIR)/late_bank_FF.tsv > $(MEMORY_CLOCK_DIR)/late_bank.rpt
+	grep -F '$(MEMORY_LATE_PIN)' $(MEMORY_CLOCK_DIR)/late_bank.rpt | grep -E '^\S+ +FF .* FAIL$$'
+
 endif

@@ -15,7 +15,7 @@ CI_TOP_SYNTH   ?= $(BUILD)/tfu_top/1_synth.v
 CI_LEFS         = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_tfu_slice)
 CI_LAYERS       = $(patsubst SIGNAL_LAYERS=%,%,$(filter SIGNAL_LAYERS=%,$(STAGE_ENV_tfu_slice)))
 
-CI_STEPS := ci_model ci_cases ci_function_slice ci_function_top ci_flow eqcheck_slice \
+CI_STEPS := ci_model ci_cases ci_function_slice ci_function_top ci_function_e0 ci_flow eqcheck_slice \
             ci_early_slice ci_early_top ci_targets ci_targets_reject
 
 .PHONY: ci $(CI_STEPS)
@@ -55,6 +55,12 @@ ci_function_slice:
 
 ci_function_top:
 	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tfu_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tfu_top
+
+# E0 runs the testbench on the patched copy of rtl/, after the patch's own
+# reject step.
+ci_function_e0:
+	$(MAKE) --no-print-directory e0_rtl e0_check_patch
+	$(SIGNOFF_EXE) run -j $(THREADS) signoff/tfu_top_e0.toml --only lock,design,bench --out $(CI_OUT)/tfu_top_e0
 
 # ----------------------------------------------------------------------------
 # Constraints before routing

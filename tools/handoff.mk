@@ -20,7 +20,7 @@ HANDOFF_RUN ?= unrecorded
 # holds the slice of an earlier revision names that revision in its own
 # HO_SLICE_REV_ setting, and its slice folder then takes that revision's
 # files and sign-off run.
-HANDOFF_REVISIONS = a0 b0 c0 d0
+HANDOFF_REVISIONS = a0 b0 c0 d0 e0
 
 HO_DB_DIR_a0  = $(BUILD)
 HO_DB_DIR_b0  = $(B0_DIR)
@@ -47,6 +47,12 @@ HO_FINAL_d0   = 6_final
 HO_SDC_DIR_d0 = constraints/b0
 HO_STEP_d0    = D0+layout+flow
 
+# E0 is the gate ECO on the D0 slice and the C0 top, both in build/e0.
+HO_DB_DIR_e0  = $(BUILD)/e0
+HO_FINAL_e0   = 8_3_final
+HO_SDC_DIR_e0 = constraints/b0
+HO_STEP_e0    = E0+ECO
+
 # Sign-off configuration of a level, and the make target that builds it.
 HO_SIGNOFF_a0 = $(1)
 HO_SIGNOFF_b0 = $(1)-b0
@@ -56,12 +62,15 @@ HO_SIGNOFF_c0 = $(1)-c0
 HO_TARGET_c0  = c0
 HO_SIGNOFF_d0 = $(1)-d0
 HO_TARGET_d0  = d0
+HO_SIGNOFF_e0 = $(1)-e0
+HO_TARGET_e0  = $(if $(filter tfu_slice,$(1)),e0_slice,e0_top)
 
 # The slices' views are those that the top of the same revision was built
 # and signed off with.
 HO_SLICE_VIEWS_a0 = $(SLICE_VIEWS)
 HO_SLICE_VIEWS_b0 = $(B0_SLICE_VIEWS)
 HO_SLICE_VIEWS_d0 = $(BUILD)/tfu_slice_d0/views
+HO_SLICE_VIEWS_e0 = $(BUILD)/e0/tfu_slice/views
 
 # ----------------------------------------------------------------------------
 # Sources
