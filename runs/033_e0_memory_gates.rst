@@ -136,7 +136,7 @@ every other top, and a second run in a folder of its own
 in ``runs/signoff.csv`` with ``--record``.
 
 The equivalence checker proved both E0 levels equal to the patched RTL's
-synthesis (``make eqcheck_e0_slice`` and ``eqcheck_e0_top``, EQUIVALENT,
+synthesis (both targets of ``tools/e0.mk``, verdict EQUIVALENT,
 exit 0), as sign-off's own ``equiv`` did.
 
 6 Power
