@@ -198,6 +198,10 @@ window. The closest to its window at FF::
 8 Not done or open
 ==================
 
+CI (``.ci/run``) on a clean clone of commit 5ab3213 with an empty HOME
+passed 11 steps of 11, the bench on the patched RTL among them, and
+``signoff lock`` gave LOCK PASS.
+
 * Release 1.4 (a clean-checkout ``make signoff`` with A0 to E0, the
   nine ``--release`` runs, the hand-off of five revisions and its
   read-back) was not run. ``make signoff`` and ``make handoff`` include E0
