@@ -808,6 +808,10 @@ SDC_FILES_tfu_top_e0      := $(SDC_tfu_top)
 
 $(BUILD)/tfu_top_e0/synth.inputs: $(VIEW_FILES_tfu_top_e0)
 
+# Both synthesis stamps hash the patched copy, so the copy is made first: in
+# an empty build the stamps would otherwise hash files that do not exist yet.
+$(BUILD)/tfu_slice_e0/synth.inputs $(BUILD)/tfu_top_e0/synth.inputs: $(E0_RTL_FILES)
+
 # Enabled cycles of every memory clock gate on the workload, from the
 # patched RTL in the bench's simulator (a record, outside CI)
 .PHONY: e0_activity
