@@ -16,8 +16,9 @@ by an RTL patch and an ECO on the D0 slice and the C0 top.
 ## 1 Targets and results
 
 The following table gives each target of the specification against the
-measured results, from release 1.3 (run 032, commit 884e8bd) for A0 to D0
-and from run 033 for E0. C0's slice is B0's; D0's top is C0's database.
+measured results, from release 1.4 (run 034): A0 to D0 from the
+clean-checkout `make signoff` of commit a04e066, E0 from the same build at
+commit 27d700f. C0's slice is B0's; D0's top is C0's database.
 
 | Target | Specification | A0 | B0 | C0 | D0 | E0 |
 |---|---|---|---|---|---|---|
@@ -44,8 +45,8 @@ and from run 033 for E0. C0's slice is B0's; D0's top is C0's database.
 
 The slice and the top's own share (the unit less four slices), D0 against
 E0, by sign-off's power figures on the workload, are given in the
-following table in mW. E0 gates each memory clock pin by its access, so
-the memories' clock power follows their enabled cycles (run 033). The
+following table in mW (run 034). E0 gates each memory clock pin by its
+access, so the memories' clock power follows their enabled cycles. The
 figures rest on the memories' typical-only Liberty and are estimates.
 
 | Figure | D0 slice | E0 slice | D0 top share | E0 top share |
@@ -59,7 +60,7 @@ figures rest on the memories' typical-only Liberty and are estimates.
 | Memories, with their fixed share | 58.079 | 24.319 | 17.50 | 11.47 |
 
 Releases and their comparisons are recorded in `runs/` (releases 1.0 to
-1.3 in runs 025, 027, 029 and 032). The hand-off table of worst hold
+1.4 in runs 025, 027, 029, 032 and 034). The hand-off table of worst hold
 slack, worst transition and setup WNS per level, before and after the B0
 ECO, is in run 027, Section 4.
 
@@ -71,11 +72,11 @@ counts. The following table gives each revision's state, and
 
 | Revision | Signed off | Open | Own checks | Run |
 |---|---|---|---|---|
-| A0 | `tfu_slice` | `tfu_top`, DRC rows M4.W.3 and M4.S.2 | 13 of 13 | 032 |
-| B0 | `tfu_slice-b0` | `tfu_top-b0`, the same rows | 13 of 13 | 032 |
-| C0 | its slice is `tfu_slice-b0` | `tfu_top-c0`, the same rows | 13 of 13 | 032 |
-| D0 | `tfu_slice-d0` | `tfu_top-d0`, the same rows | 13 of 13 | 032 |
-| E0 | `tfu_slice-e0` | `tfu_top-e0`, the same rows | 13 of 13, and 6 of E0 | 033 |
+| A0 | `tfu_slice` | `tfu_top`, DRC rows M4.W.3 and M4.S.2 | 13 of 13 | 034 |
+| B0 | `tfu_slice-b0` | `tfu_top-b0`, the same rows | 13 of 13 | 034 |
+| C0 | its slice is `tfu_slice-b0` | `tfu_top-c0`, the same rows | 13 of 13 | 034 |
+| D0 | `tfu_slice-d0` | `tfu_top-d0`, the same rows | 13 of 13 | 034 |
+| E0 | `tfu_slice-e0` | `tfu_top-e0`, the same rows | 13 of 13, and 6 of E0 | 034 |
 
 All open rows are tool rows (Section 3). The top's DRC does not draw the pins
 of the memories nested in the slices, and the own check `nested_boxes` finds
@@ -83,9 +84,11 @@ every marker on those pins. The RTL is frozen from commit 0112765 with
 `FILTER_CHANNELS` at 2, and the base database from commit a00b2e2. B0 is an
 ECO script (`make b0`), C0 a top layout (`make c0`, plan Section 13), D0 a
 slice layout (`make d0`, Section 14), and E0 an RTL patch in `eco/` with an
-ECO on both levels (`make e0`, Section 15). E0 was signed off in run 033 in
-a working build; release 1.4, a clean-checkout `make signoff` with E0, has
-not been run. Release 1.3 is commit 884e8bd (run 032).
+ECO on both levels (`make e0`, Section 15). Release 1.4 (run 034) is commit
+27d700f. Its clean-checkout `make signoff`, at a04e066, stopped at `make e0`
+on a missing prerequisite; 27d700f adds it, and E0 was rebuilt from an empty
+E0 state in the same build. One clean-checkout `make signoff` of A0 to E0
+together has not been run.
 
 ## 3 Building and testing
 
