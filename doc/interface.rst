@@ -27,6 +27,7 @@ check the unit from its ports is given here once.
 A transfer on a valid/ready port happens at a rising edge of ``core_clk`` at
 which both valid and ready are high. A sender that raises valid keeps valid and
 data unchanged until the transfer, except through a reset of its own domain.
+``hit_valid`` may also fall while ``core_rst_n`` is low.
 Bit 0 is the least significant bit. Fixed-point formats are written s\ *I*.\ *F*
 (two's complement, *I* integer bits including the sign, *F* fraction bits) or
 u\ *I*.\ *F*. A line is 64 bytes, and a line address is a byte address divided
@@ -48,6 +49,8 @@ Clock          Period     Mode       Use
 both           10.0 ns    shift      Scan shift
 =============  =========  =========  ==============================================
 
+``reg_clk`` may run slower than 200 MHz, but never faster than ``core_clk``.
+
 ``scan_en`` is 0 in functional mode. In shift mode it is 1 and both clocks
 shift the scan chains. Values at ``scan_out`` are not defined in functional
 mode.
@@ -68,11 +71,15 @@ Reset            Minimum low time
 ``reg_rst_n``    4 cycles of ``reg_clk`` and 8 cycles of ``core_clk``
 ===============  =====================================================
 
+The time between two pulses may be as short as one cycle. Each pulse then
+takes effect as described here, and between them the logic runs for as many
+cycles as its reset was high.
+
 **Core reset.** The reset reaches the core logic through a synchronizer and
 two distribution stages. After the fifth rising edge of ``core_clk`` at which
 ``core_rst_n`` is low, and until the core logic leaves reset, ``hit_ready``,
 ``l2_req_valid`` and ``ret_valid`` are low and ``l2_fill_valid`` is ignored.
-Transfers completed before that edge are ordinary transfers. Every hit, miss,
+Transfers completed at or before that edge are ordinary transfers. Every hit, miss,
 fill and result in flight is then discarded, and an accepted hit whose result
 has not been returned gives no result, and the texture cache is emptied. The registers of Section 8 return
 to their reset values, and the descriptor load flags are cleared. The
@@ -358,7 +365,9 @@ access starts after ``cfg_ack`` is low. Only one access is in progress at a
 time.
 
 Every register is in the ``core_clk`` domain, so an access takes a few cycles
-of both clocks and waits while the core is in reset.
+of both clocks and waits while the core is in reset. A read of a counter
+returns its count at one moment between the rise of ``cfg_req`` and the rise
+of ``cfg_ack``.
 
 8.2 Register map
 ----------------
@@ -401,18 +410,18 @@ descriptor is illegal (Section 4.2). A refused command changes nothing else.
 An accepted command clears ``DESC_ERROR``, holds ``hit_ready`` low, lets every
 hit already accepted pass the cache lookup, empties the texture cache, writes
 the descriptor and then acknowledges. ``hit_ready`` rises again after the
-write.
+write if ``INTAKE_EN`` is 1.
 
 A write of 1 to ``DESC_COMMAND.READ`` (with ``WRITE`` 0) loads descriptor
 ``DESC_INDEX`` into ``DESC_DATA0`` to ``DESC_DATA3`` and then acknowledges.
 With both bits 1, only the write is done. A read command changes neither
 ``DESC_ERROR`` nor the load flags.
 
-A descriptor write command that is still draining when a core reset takes
-effect writes nothing. It is taken again after the reset and refused with
-``DESC_ERROR``, because the reset clears the load flags. The acknowledge of a
-write command waits for the drain, which can take as long as ``ret_ready``
-holds results back.
+A descriptor write command in progress at a core reset either writes the
+descriptor with ``DESC_ERROR`` clear, or writes nothing and is refused with
+``DESC_ERROR`` after the reset, because the reset clears the load flags. The
+acknowledge of a write command waits for the drain, which can take as long as
+``ret_ready`` holds results back or the L2 holds back fills.
 
 9 Ordering and shared resources
 ===============================
@@ -459,6 +468,8 @@ requested again, including one while the slot is filled but not yet
 forwarded, is dropped and counted. Fills may
 return in any order, after any delay, and need no ready. The L2 answers every
 accepted request once, with the 64 bytes of the requested line address.
+One slice's misses may take every staging slot, so a late fill can hold up
+every slice until it arrives.
 
 Both sides of the interface belong to the core reset. While ``core_rst_n`` is
 low the L2 holds ``l2_req_ready`` low, sends no fill, and discards every
@@ -513,6 +524,9 @@ Port                   Dir   Width  Description
 A clear token passes the slice in order behind every hit sent before it. When
 it reaches the tag stage, every valid bit of the tags is cleared, and
 ``dist_clear_done`` pulses once. Hits behind it see an empty cache.
+
+Between two clear tokens, every hit of one texture index carries the same
+descriptor fields (hit word bits 255:194).
 
 12.1 Slice hit word
 -------------------

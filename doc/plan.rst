@@ -357,7 +357,7 @@ keeps the level-L value of a two-tap hit until the level-L+1 tap arrives.
 Results leave in hit order through the output FIFO.
 
 The filter width is the parameter ``FILTER_CHANNELS``. At 4 a tap takes one
-cycle, and at 2 it takes two. The value is planned at 4, and 2 to 4 are
+cycle, and at 2 or 3 it takes two. The value is planned at 4, and 2 to 4 are
 accepted. It is set after the first synthesis to the value whose placed cell
 count is nearest 24,000 a slice. Note that at 2 the filter of each slice is
 busy every cycle at the full trilinear rate (Section 6.3), so any tile
@@ -505,7 +505,9 @@ Slice fill buffer    1        one line at the head    one line in about 10 cycle
 
 The intake rate of one hit per cycle spread over four slices needs 0.25 a
 cycle from each. Four credits give more than twice that, so that the intake
-keeps its rate while one slice is stalled on a fill. The miss FIFO covers the
+keeps its rate while one slice is stalled on a fill. This holds while the
+other three slices' filters carry the load, which at 2 or 3 channels is true
+for bilinear hits only. The miss FIFO covers the
 loop at a slice's quarter share of the one L2 request per cycle. A slice can
 produce misses faster, but then the L2 port, the 64 slots and the fill path
 set the rate.
