@@ -837,7 +837,7 @@ own_checks_e0:
 	done
 	@status=0; \
 	$(MAKE) --no-print-directory own_checks OWN_SOURCE=$(E0_CHECKS)/source OWN_STAGE=e0_final OWN_FINAL=e0_final \
-	  OWN_DIR=$(E0_CHECKS) OWN_SDC_DIR=constraints/b0 OWN_SIGNOFF=tfu_top-e0 || status=1; \
+	  OWN_DIR=$(E0_CHECKS) OWN_SDC_DIR=constraints/b0 OWN_SIGNOFF=tfu_top-e0 OWN_RTL_DIR=$(E0_RTL_DIR) || status=1; \
 	passed=0; failed=0; \
 	for step in $(E0_OWN_STEPS); do \
 	  echo "==== $$step"; \
