@@ -17,6 +17,7 @@ OWN_THREADS    ?= 3
 OWN_SCRIPTS    := flow/own_checks
 POPPY_EXE      ?= poppy
 PNR_EXE        ?= laypnr
+STA_EXE        ?= sta
 PYTHON         ?= python3
 
 # Clocks are propagated only once the stage has a clock tree.
@@ -131,36 +132,56 @@ scan_cut_link:
 # Four-state reset
 # ----------------------------------------------------------------------------
 
-RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+# The revision's RTL: rtl/ itself, or the patched copy that a revision names
+OWN_RTL_DIR ?= rtl
+RTL_SOURCES  = $(sort $(wildcard $(OWN_RTL_DIR)/*.sv))
 
-# reset_run: level, RTL files, log.
+# reset_run: level, design files, log, simulator options. The bench's summary
+# line must show that the run reached its end with no unknown sample.
 define reset_run
-	$(POPPY_EXE) sim -v $(OWN_CELLS) $(addprefix -v ,$(MACRO_MODELS)) $(2) \
+	$(POPPY_EXE) sim $(4) -v $(OWN_CELLS) $(addprefix -v ,$(MACRO_MODELS)) $(2) \
 	  $(OWN_SCRIPTS)/reset_x_$(1)_tb.sv --top reset_x_$(1)_tb --seed 1 \
 	  --threads 1 --build-threads $(OWN_THREADS) --cache $(OWN_DIR)/poppy > $(3) 2>&1; \
-	  status=$$?; grep -E "^(reset check|UNKNOWN|ERROR)" $(3) | head -n 8; test $$status -eq 0
+	  status=$$?; grep -E "^(reset check|UNKNOWN|ERROR)" $(3) | head -n 8; test $$status -eq 0 && \
+	  grep -q "^reset check .* 0 unknown samples$$" $(3)
 endef
 
-check_reset: $(OWN_CELLS)
+# The revision's RTL and both levels' netlists of the checked stage, each
+# from every register unknown
+check_reset: $(OWN_CELLS) $(SLICE_NETLIST) $(TOP_NETLIST)
 	@mkdir -p $(OWN_DIR)/reset
+	@test -n "$(RTL_SOURCES)" || { echo "no RTL in $(OWN_RTL_DIR)"; exit 1; }
+	@echo "RTL of $(OWN_RTL_DIR): $(words $(RTL_SOURCES)) files"
 	$(call reset_run,slice,$(RTL_SOURCES),$(OWN_DIR)/reset/slice.log)
 	$(call reset_run,top,$(RTL_SOURCES),$(OWN_DIR)/reset/top.log)
+	$(call reset_run,slice,$(SLICE_NETLIST),$(OWN_DIR)/reset/slice_netlist.log,-nospecify)
+	$(call reset_run,top,$(SLICE_NETLIST) $(TOP_NETLIST),$(OWN_DIR)/reset/top_netlist.log,-nospecify)
 
 # A copy of the RTL in which tex_valid of the slice and hit_ready_q of the
-# intake keep their value through reset must fail at both levels.
+# intake keep their value through reset must fail at both levels, and so must
+# copies of both netlists in which those registers feed themselves.
 NO_RESET_DIR = $(OWN_DIR)/reset/no_reset
 
-check_reset_reject: $(OWN_CELLS)
+check_reset_reject: $(OWN_CELLS) $(SLICE_NETLIST) $(TOP_NETLIST)
 	rm -rf $(NO_RESET_DIR)
-	mkdir -p $(NO_RESET_DIR)
-	cp $(RTL_SOURCES) $(NO_RESET_DIR)/
-	sed -i "s/tex_valid <= 1'b0;/tex_valid <= tex_valid;/" $(NO_RESET_DIR)/tfu_slice.sv
-	sed -i "s/hit_ready_q <= 1'b0;/hit_ready_q <= hit_ready_q;/" $(NO_RESET_DIR)/tfu_top_intake.sv
-	test $$(diff -r rtl $(NO_RESET_DIR) | grep -c '^>') -eq 2
-	! { $(call reset_run,slice,$(NO_RESET_DIR)/*.sv,$(OWN_DIR)/reset/no_reset_slice.log); }
-	! { $(call reset_run,top,$(NO_RESET_DIR)/*.sv,$(OWN_DIR)/reset/no_reset_top.log); }
+	mkdir -p $(NO_RESET_DIR)/rtl
+	test -n "$(RTL_SOURCES)"
+	cp $(RTL_SOURCES) $(NO_RESET_DIR)/rtl/
+	sed -i "s/tex_valid <= 1'b0;/tex_valid <= tex_valid;/" $(NO_RESET_DIR)/rtl/tfu_slice.sv
+	sed -i "s/hit_ready_q <= 1'b0;/hit_ready_q <= hit_ready_q;/" $(NO_RESET_DIR)/rtl/tfu_top_intake.sv
+	test $$(diff -r $(OWN_RTL_DIR) $(NO_RESET_DIR)/rtl | grep -c '^>') -eq 2
+	! { $(call reset_run,slice,$(NO_RESET_DIR)/rtl/*.sv,$(OWN_DIR)/reset/no_reset_slice.log); }
+	! { $(call reset_run,top,$(NO_RESET_DIR)/rtl/*.sv,$(OWN_DIR)/reset/no_reset_top.log); }
 	grep -q "^UNKNOWN .* tex_valid = 0000x" $(OWN_DIR)/reset/no_reset_slice.log
 	grep -q "^UNKNOWN .* hit_ready l2_req_valid ret_valid = x" $(OWN_DIR)/reset/no_reset_top.log
+	$(PYTHON) $(OWN_SCRIPTS)/self_loop.py --netlist $(SLICE_NETLIST) --register tex_valid \
+	  --out $(NO_RESET_DIR)/tfu_slice.v
+	$(PYTHON) $(OWN_SCRIPTS)/self_loop.py --netlist $(TOP_NETLIST) --register u_intake.hit_ready_q \
+	  --out $(NO_RESET_DIR)/tfu_top.v
+	! { $(call reset_run,slice,$(NO_RESET_DIR)/tfu_slice.v,$(OWN_DIR)/reset/no_reset_slice_netlist.log,-nospecify); }
+	! { $(call reset_run,top,$(SLICE_NETLIST) $(NO_RESET_DIR)/tfu_top.v,$(OWN_DIR)/reset/no_reset_top_netlist.log,-nospecify); }
+	grep -q "^UNKNOWN .* tex_valid = 0000x" $(OWN_DIR)/reset/no_reset_slice_netlist.log
+	grep -q "^UNKNOWN .* hit_ready l2_req_valid ret_valid = x" $(OWN_DIR)/reset/no_reset_top_netlist.log
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -178,15 +199,17 @@ FLAT_DIR         = $(OWN_DIR)/flat/$(OWN_STAGE)
 # where no per-corner file was written.
 flat_spef = $(or $(wildcard $(OWN_SOURCE)/$(1)/$(OWN_STAGE)_$(2).spef),$(wildcard $(OWN_SOURCE)/$(1)/$(OWN_STAGE).spef))
 
-# flat_run: mode, corner, slice netlist, top netlist, report prefix.
+# flat_run: mode, corner, slice netlist, top netlist, report prefix, where
+# shift mode holds scan_en (the scan flops' enables unless given) and the
+# timer (the layout tool's unless given).
 define flat_run
 	@mkdir -p $(dir $(5))
 	@echo "flat timing $(1) $(2)"
-	@MODE=$(1) CORNER=$(2) LIB_FILES="$(LIBS_$(2)) $(FLAT_MACRO_LIBS)" \
+	@MODE=$(1) CORNER=$(2) SHIFT_ENABLES=$(or $(6),flops) LIB_FILES="$(LIBS_$(2)) $(FLAT_MACRO_LIBS)" \
 	SLICE_NETLIST=$(3) TOP_NETLIST=$(4) SDC_FILE=$(FLAT_SDC_$(1)) \
 	TOP_SPEF="$(call flat_spef,tfu_top,$(2))" SLICE_SPEF="$(call flat_spef,tfu_slice,$(2))" \
 	CLOCK_TREE=$(OWN_CLOCK_TREE) REPORT_PREFIX=$(5) \
-	$(PNR_EXE) -exit -no_splash -threads $(OWN_THREADS) $(OWN_SCRIPTS)/flat_timing.tcl > $(5).log 2>&1 \
+	$(or $(7),$(PNR_EXE)) -exit -no_splash -threads $(OWN_THREADS) $(OWN_SCRIPTS)/flat_timing.tcl > $(5).log 2>&1 \
 	  || { tail -n 20 $(5).log; exit 1; }
 endef
 
@@ -201,19 +224,41 @@ $(FLAT_DIR)/%.figures: $(SLICE_NETLIST) $(TOP_NETLIST) \
 	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(SLICE_NETLIST),$(TOP_NETLIST),$(FLAT_DIR)/$*)
 	$(call record,$@.inputs,$(FLAT_INPUTS),$(call flat_settings,$(word 2,$(subst _, ,$*))))
 
+# Every mode and corner must have no negative setup or hold slack and no TNS,
+# and shift mode must time as many registers of each clock as functional mode.
+check_flat: SHELL := /bin/bash
 check_flat: $(FLAT_FIGURES)
 	@for figures in $(FLAT_FIGURES); do \
-	  grep -E "^(mode|corner|clocks|parasitics|wns_ps|tns_ps|hold_ps|skew_)" $$figures | paste -sd ' ' | tr -s ' '; \
+	  grep -E "^(mode|corner|clocks|parasitics|shift_enables|wns_ps|tns_ps|hold_ps|registers_|skew_)" $$figures | paste -sd ' ' | tr -s ' '; \
 	done
+	$(PYTHON) $(OWN_SCRIPTS)/flat_judge.py --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --figures $(FLAT_FIGURES) \
+	  | tee $(FLAT_DIR)/flat_judge.rpt; test $${PIPESTATUS[0]} -eq 0
 
 # A top netlist whose fourth slice names a module that does not exist must
-# stop the timing run.
-check_flat_reject: $(SLICE_NETLIST) $(TOP_NETLIST)
+# stop the timing run. A top netlist whose slice 0 is clocked 40 buffers late
+# must fail the judge on slack. Shift mode with scan_en held at 1 on the port,
+# timed by OpenSTA, whose clock gates then pass no rising edge, must fail it
+# on its count of timed registers. (The layout tool's timer passes the edge
+# there, so it cannot give this bad case.)
+FLAT_LATE_BUFFERS := 40
+
+check_flat_reject: SHELL := /bin/bash
+check_flat_reject: $(SLICE_NETLIST) $(TOP_NETLIST) $(FLAT_DIR)/func_SS.figures
 	@mkdir -p $(FLAT_DIR)
 	sed 's/^ tfu_slice u_slice3 / tfu_slice_missing u_slice3 /' $(TOP_NETLIST) > $(FLAT_DIR)/missing_slice.v
 	test $$(grep -c '^ tfu_slice_missing u_slice3 ' $(FLAT_DIR)/missing_slice.v) -eq 1
 	! $(MAKE) --no-print-directory flat_missing_slice
 	grep -E "slice instances linked" $(FLAT_DIR)/missing_slice.log
+	$(PYTHON) $(OWN_SCRIPTS)/late_clock.py --netlist $(TOP_NETLIST) --module tfu_top --instance u_slice0 \
+	  --pin core_clk --cell BUFx2_ASAP7_75t_L --buffers $(FLAT_LATE_BUFFERS) --out $(FLAT_DIR)/late_clock.v
+	$(call flat_run,func,SS,$(SLICE_NETLIST),$(FLAT_DIR)/late_clock.v,$(FLAT_DIR)/late_clock)
+	! $(PYTHON) $(OWN_SCRIPTS)/flat_judge.py --modes func --corners SS --figures $(FLAT_DIR)/late_clock.figures \
+	  > $(FLAT_DIR)/late_clock_judge.rpt
+	grep -E "^FAIL func SS: (setup|hold) slack -" $(FLAT_DIR)/late_clock_judge.rpt
+	$(call flat_run,shift,SS,$(SLICE_NETLIST),$(TOP_NETLIST),$(FLAT_DIR)/shift_port/shift_SS,port,$(STA_EXE))
+	! $(PYTHON) $(OWN_SCRIPTS)/flat_judge.py --modes func shift --corners SS \
+	  --figures $(FLAT_DIR)/func_SS.figures $(FLAT_DIR)/shift_port/shift_SS.figures > $(FLAT_DIR)/shift_port_judge.rpt
+	grep -E "^FAIL shift SS: [0-9]+ registers of core_clk timed" $(FLAT_DIR)/shift_port_judge.rpt
 
 .PHONY: flat_missing_slice
 flat_missing_slice:
