@@ -83,3 +83,12 @@ run,date,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC cou
 034_release_1_4,2026-12-25,a04e066,tfu_top D0,signoff,13.9,0.0,4.6,0,912,5415.1,39038
 034_release_1_4,2026-12-25,27d700f,tfu_slice E0,signoff,16.7,0.0,2.7,0,0,4907.1,29732
 034_release_1_4,2026-12-25,27d700f,tfu_top E0,signoff,16.2,0.0,4.6,0,912,5416.6,39038
+035_clean_signoff_own_checks,2026-12-25,efdad4a,tfu_slice,signoff,35.8,0.0,4.5,0,0,4875.5,29339
+035_clean_signoff_own_checks,2026-12-25,efdad4a,tfu_top,signoff,57.9,0.0,4.2,0,1277,5568.6,39308
+035_clean_signoff_own_checks,2026-12-25,efdad4a,tfu_slice B0,signoff,35.8,0.0,1.5,0,0,4886.5,29504
+035_clean_signoff_own_checks,2026-12-25,efdad4a,tfu_top B0,signoff,51.7,0.0,2.5,0,1389,5572.0,39369
+035_clean_signoff_own_checks,2026-12-25,efdad4a,tfu_top C0,signoff,13.9,0.0,4.6,0,912,5415.1,39038
+035_clean_signoff_own_checks,2026-12-25,efdad4a,tfu_slice D0,signoff,16.6,0.0,2.7,0,0,4897.3,29712
+035_clean_signoff_own_checks,2026-12-25,efdad4a,tfu_top D0,signoff,13.9,0.0,4.6,0,912,5415.1,39038
+035_clean_signoff_own_checks,2026-12-25,efdad4a,tfu_slice E0,signoff,16.7,0.0,2.7,0,0,4907.1,29732
+035_clean_signoff_own_checks,2026-12-25,efdad4a,tfu_top E0,signoff,16.2,0.0,4.6,0,912,5416.6,39038

@@ -16,9 +16,11 @@ by an RTL patch and an ECO on the D0 slice and the C0 top.
 ## 1 Targets and results
 
 The following table gives each target of the specification against the
-measured results, from release 1.4 (run 034): A0 to D0 from the
-clean-checkout `make signoff` of commit a04e066, E0 from the same build at
-commit 27d700f. C0's slice is B0's; D0's top is C0's database.
+measured results, from run 035: the clean-checkout `make signoff` of commit
+efdad4a (release 1.4), A0 to E0 in one run, whose databases equal release
+1.4's byte for byte, and for the flat timing rows the own checks of
+commit 3840f61 on that build. C0's slice is B0's; D0's top is C0's
+database.
 
 | Target | Specification | A0 | B0 | C0 | D0 | E0 |
 |---|---|---|---|---|---|---|
@@ -30,6 +32,7 @@ commit 27d700f. C0's slice is B0's; D0's top is C0's database.
 | Static IR drop (slice, top) | 1% and 2% | 0.95, 1.73% | 0.95, 1.73% | top 1.98% | 0.95, 1.97% | 0.46, 1.00% |
 | DRC markers, overflow | none beyond a stock block, 0 | slice 0, top 1,277 (tool rows), 0 | 0, 1,389, 0 | top 912, 0 | 0, 912, 0 | 0, 912, 0 |
 | Flat timing, both modes (setup, hold) | >= 0 | +29.4, +5.0 ps | +29.4, +1.6 ps | +8.8, +1.6 ps | +11.4, +3.2 ps | +10.0, +3.2 ps |
+| Registers timed in flat shift mode | all of functional mode's | 39,362 of 39,362 | same | same | same | same |
 | Flat clock skew (core_clk, reg_clk) | <= 100 ps | 59.6, 3.1 ps | 61.1, 3.1 ps | 65.0, 3.4 ps | 64.3, 3.4 ps | 64.3, 3.4 ps |
 | Hold buffers of cell area (slice, top) | 8% and 10% | 4.47, 5.81% | 4.54, 5.90% | top 8.23% | 4.89, 8.23% | 4.88, 8.23% |
 | SLVT share of cells (slice, top) | <= 25% | 8.9, 10.1% | 8.8, 10.0% | top 6.3% | 4.7, 6.3% | 4.7, 6.3% |
@@ -60,9 +63,9 @@ figures rest on the memories' typical-only Liberty and are estimates.
 | Memories, with their fixed share | 58.079 | 24.319 | 17.50 | 11.47 |
 
 Releases and their comparisons are recorded in `runs/` (releases 1.0 to
-1.4 in runs 025, 027, 029, 032 and 034). The hand-off table of worst hold
-slack, worst transition and setup WNS per level, before and after the B0
-ECO, is in run 027, Section 4.
+1.4 in runs 025, 027, 029, 032 and 034; run 035 repeats 1.4 in one clean
+run). The hand-off table of worst hold slack, worst transition and setup
+WNS per level, before and after the B0 ECO, is in run 027, Section 4.
 
 ## 2 Status
 
@@ -72,11 +75,11 @@ counts. The following table gives each revision's state, and
 
 | Revision | Signed off | Open | Own checks | Run |
 |---|---|---|---|---|
-| A0 | `tfu_slice` | `tfu_top`, DRC rows M4.W.3 and M4.S.2 | 13 of 13 | 034 |
-| B0 | `tfu_slice-b0` | `tfu_top-b0`, the same rows | 13 of 13 | 034 |
-| C0 | its slice is `tfu_slice-b0` | `tfu_top-c0`, the same rows | 13 of 13 | 034 |
-| D0 | `tfu_slice-d0` | `tfu_top-d0`, the same rows | 13 of 13 | 034 |
-| E0 | `tfu_slice-e0` | `tfu_top-e0`, the same rows | 13 of 13, and 6 of E0 | 034 |
+| A0 | `tfu_slice` | `tfu_top`, DRC rows M4.W.3 and M4.S.2 | 13 of 13 | 035 |
+| B0 | `tfu_slice-b0` | `tfu_top-b0`, the same rows | 13 of 13 | 035 |
+| C0 | its slice is `tfu_slice-b0` | `tfu_top-c0`, the same rows | 13 of 13 | 035 |
+| D0 | `tfu_slice-d0` | `tfu_top-d0`, the same rows | 13 of 13 | 035 |
+| E0 | `tfu_slice-e0` | `tfu_top-e0`, the same rows | 13 of 13, and 6 of E0 | 035 |
 
 All open rows are tool rows (Section 3). The top's DRC does not draw the pins
 of the memories nested in the slices, and the own check `nested_boxes` finds
@@ -85,10 +88,16 @@ every marker on those pins. The RTL is frozen from commit 0112765 with
 ECO script (`make b0`), C0 a top layout (`make c0`, plan Section 13), D0 a
 slice layout (`make d0`, Section 14), and E0 an RTL patch in `eco/` with an
 ECO on both levels (`make e0`, Section 15). Release 1.4 (run 034) is commit
-27d700f. Its clean-checkout `make signoff`, at a04e066, stopped at `make e0`
-on a missing prerequisite; 27d700f adds it, and E0 was rebuilt from an empty
-E0 state in the same build. One clean-checkout `make signoff` of A0 to E0
-together has not been run.
+27d700f. Run 035 ran the clean-checkout `make signoff` of efdad4a, A0 to E0
+in one run, and matched release 1.4 byte for byte.
+
+The own checks of each revision are a scan flush through every chain, a
+four-state reset simulation of the revision's RTL and of both levels'
+netlists, flat timing of both modes at SS and FF judged on setup, hold,
+TNS and the registers timed in shift mode, the flat clock skew, the layout
+targets and the nested memory pins of the top's DRC, each with a step that
+must fail on a bad input (`tools/checks.mk`; E0 adds its memory clock and
+gate checks).
 
 ## 3 Building and testing
 
