@@ -190,7 +190,13 @@ they must, from the first sampled edge: ``tex_valid`` unknown in the slice
 and ``hit_ready`` unknown at the top (``UNKNOWN 1.876 ns: ... tex_valid =
 0000x``, ``UNKNOWN 4.690 ns: hit_ready l2_req_valid ret_valid = x00``).
 
-5 Open and noticed
+5 CI
+====
+
+A clean clone of a32e929 ran ``.ci/run`` with an empty ``HOME``: 11
+passed, 0 failed (about 10 minutes). ``signoff lock`` gives LOCK PASS.
+
+6 Open and noticed
 ==================
 
 - The hand-off and its read-back, the equivalence checker and the
